@@ -1,0 +1,1033 @@
+pigfish-arb specification
+=========================
+
+pigfish_arb is the virtual-output-queue (VOQ) cell scheduler of one switching
+plane of the fabric-element chip. The chip holds four of them, one per plane and
+die quadrant. Each schedules 16 line-card ports of 106.25 Gb/s in ASAP7 at
+830.078 MHz. Eight hardened partitions hold the cell queues and choose the cell
+to send by earliest deadline. A matcher in the central spine builds one
+input-to-output matching per 16-cycle cell slot with the SIMP method of
+"Distributed Cell Scheduling Algorithms for Virtual-Output-Queued Switches"
+(section 2). The spine also holds the quadrant's core PLL and two pipeline
+stations of the 544-bit crossbar ingress cell bus, which crosses the block from
+the south edge to the north edge.
+
+The ports, the request and grant words and the order of events at the ports are
+specified in the interface document.
+
+Design
+------
+
+A line card sends at most one 64-bit request per slot on its port. The partition
+of that port stores the cell's descriptor in its buffer and appends it to the
+class queue of the cell's destination output and deadline class. Every partition
+reports a 4-bit weight for each of its VOQs to the spine. The matcher visits the
+16 outputs one per cycle and gives each output to the heaviest unmatched input.
+The partition of a matched input then removes the head with the earliest
+deadline among the classes of that VOQ and sends a 48-bit grant to the line card
+in a fixed cycle of the next slot.
+
+.. list-table:: Fixed names
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Name
+   * - Block (top level)
+     - ``pigfish_arb``
+   * - Partition, 8 instances
+     - ``input_scheduler``, instances ``u_sched_0`` to ``u_sched_7``
+   * - PLL black box
+     - cell ``quadrant_pll``, instance ``u_pll``
+   * - Memories (kit macros)
+     - ``fakeram_256x64``, ``fakeram7_256x32``, ``fakeregfile_32x46``
+   * - Clocks
+     - ``core_clk``, ``ref_clk``, ``scan_clk``
+   * - Modes
+     - ``func`` and ``shift``
+
+Partition ``u_sched_k`` serves ports 2k and 2k+1. Partitions 0 to 3 form the
+west column from north to south and serve ports 0 to 7. Partitions 4 to 7 form
+the east column from north to south, are placed mirrored (MY) and serve ports 8
+to 15.
+
+Spine units
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - Slot timer
+     - Counts the cycle in the slot (k = 0 to 15) and the slot time T (14 bits,
+       wrapping). Drives ``slot_start`` and the rotation base, which is S mod 16
+       in slot S.
+   * - Weight collector
+     - Sends every partition the output of the visit three cycles ahead and
+       registers the eight returned 8-bit weight pairs.
+   * - Matcher
+     - Decides one output per cycle. Holds the 16 round-robin pointers.
+   * - Match distributor
+     - Registers the match of each visit and sends it to the partition of the
+       winning input.
+   * - Settings select
+     - Takes the PLL settings word of the lowest partition and freezes it in
+       the transfer register when no transfer is under way.
+   * - PLL control
+     - Toggle handshake to the ``ref_clk`` domain, PLL control register, lock
+       synchroniser, lock and timeout counters, stable flag.
+   * - Reset control
+     - Reset synchronisers, scheduling reset, test bypass and reset
+       distribution.
+   * - Bus stations
+     - Two 544-bit register stages. ``bus_out`` equals ``bus_in`` of two cycles
+       earlier.
+
+Partition units
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - Request intake, per port
+     - Registers the request word, applies the discard rules, drives
+       ``req_ready`` and ``req_flush``.
+   * - Buffer manager, per port
+     - Allocates buffer entries, first from a watermark counter and then from
+       the free list. Holds the per-entry aged flags and runs the descriptor
+       age sweep.
+   * - Queue engine
+     - Issues the enqueues and dequeues of both ports in the fixed cycles of the
+       slot and owns the five memory ports.
+   * - Earliest-deadline selector
+     - Chooses the class of a matched VOQ.
+   * - Deadline sweep
+     - Moves old head deadlines forward in the register files' idle cycles.
+   * - Length counters and weight encoder
+     - Count the cells of each of the 32 VOQs and encode the weights.
+   * - Class offset table, per port
+     - Holds the configured offset of each deadline class.
+   * - Grant output, per port
+     - Holds the grant word until its release cycle.
+   * - Wrappers
+     - One for each memory type and one for the clock gate.
+
+Matching
+~~~~~~~~
+
+In slot S every input starts unmatched. Visit j (j = 0 to 15) is decided in
+cycle j of slot S and serves output o = (S + j) mod 16. The candidates are the
+unmatched inputs whose weight for o is above 0. The winner is the candidate with
+the highest weight. Among candidates of equal weight it is the first input at or
+after the output's pointer ptr[o] in cyclic order. The winner is removed from
+the unmatched set and ptr[o] becomes (winner + 1) mod 16. When there is no
+candidate, the output stays unmatched and its pointer is kept. The scheduling
+reset clears every pointer to 0.
+
+The matcher compares all 120 input pairs in parallel on the key (weight, input
+at or after ptr[o]) and takes the lower input number on a full tie. The masked
+weights, the choice and the update of the unmatched set form a loop that closes
+in one cycle, so no other logic is placed in it.
+
+The weight of a VOQ is 0 when its length is 0 and floor(log2(length)) + 1
+otherwise. A VOQ holds at most 256 cells, so the weight is at most 9 and fits in
+4 bits. The interface document gives the cycle in which a cell enters the
+length.
+
+Weights are fetched three cycles ahead of their visit. The weight collector
+places the output of visit k + 3 on ``weight_output`` in cycle k. Each partition
+returns the weights of that output for its two ports on ``weight_value`` in
+cycle k + 2, taken from its counters as they stand in cycle k + 1. The spine
+registers them and the matcher uses them in cycle k + 3. A match at visit v
+reaches the partition pins in cycle v + 1 and lowers the length counter at the
+end of cycle v + 2. The next visit of the same output is at least 15 cycles
+later, so a matched cell is never counted again.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 14 38
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - ``core_clk``
+     - ``u_pll/clk_out`` (top), port ``clk`` (partition)
+     - 1.205 ns
+     - Scheduling logic, partitions, bus stations
+   * - ``ref_clk``
+     - Port ``ref_clk``, south edge
+     - 6.4 ns
+     - PLL reference, PLL control register and the reference side of the
+       settings handshake
+   * - ``scan_clk``
+     - Port ``scan_clk`` (top), port ``clk`` (partition)
+     - 10 ns
+     - Scan shift in ``shift`` mode
+
+A cell slot carries a 256-byte cell, which is 2,048 bits, over a 128-bit
+datapath, so a slot is 16 cycles. The clock is the lane rate over the datapath
+width, 106.25 Gb/s / 128 = 830.078 MHz, a period of 1.2047 ns. The constraints
+use 1.205 ns, which is 0.3 ps longer than the exact period and is covered by the
+36 ps setup uncertainty. The PLL reaches exactly this frequency from the
+156.25 MHz reference with N = 85 and M = 16, because 156.25 MHz x 85 / 16 =
+830.078 MHz.
+
+The PLL output is the root of the core clock tree. A clock mux after
+``u_pll/clk_out`` selects ``scan_clk`` when ``test_mode`` is 1. The output
+``core_clk_out`` is taken from the core clock tree, so it carries ``core_clk``
+in ``func`` and ``scan_clk`` in ``shift``. ``ref_clk`` is asynchronous to
+``core_clk``. The PLL control register is clocked by ``ref_clk`` and drives the
+12 control pins of ``u_pll``, which are timed against the PLL's timing view
+(100 ps setup and 40 ps hold to ``ref_clk``). Clock gates are forced open by
+``scan_en`` and while the scheduling reset is asserted.
+
+.. list-table:: Clock-domain crossings
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Signal
+     - Direction
+     - Method
+   * - Settings word (12 bits)
+     - core to ref
+     - Frozen in the transfer register before its toggle is raised. The toggle
+       crosses through a two-flop synchroniser, and the word is sampled after
+       it.
+   * - Acknowledge toggle
+     - ref to core
+     - Two-flop synchroniser.
+   * - Stable flag
+     - ref to core
+     - Two-flop synchroniser.
+   * - ``lock``
+     - PLL to ref
+     - Two-flop synchroniser.
+   * - ``rst_n``
+     - port to each domain
+     - Asynchronous assertion, release through one synchroniser per clock.
+
+PLL settings
+------------
+
+The PLL multiplies ``ref_clk`` by N/M. Its 12-bit control word holds N in bits
+6:0 and M in bits 11:7. The control register resets to N = 85 and M = 16, the
+word 0x855, which gives 830.078 MHz. A setting is accepted when M is at least 1,
+N is at least 2M and 16N is at most 85M. This admits outputs from 312.5 MHz to
+830.078 MHz and no setting above the signed-off clock. The PLL model never locks
+outside these settings. Of the 3,968 words with M at least 1, 1,510 are
+accepted.
+
+.. list-table:: Accepted settings
+   :header-rows: 1
+   :widths: 12 14 14 30
+
+   * - M
+     - N from
+     - N to
+     - Highest output (MHz)
+   * - 1
+     - 2
+     - 5
+     - 781.250
+   * - 2
+     - 4
+     - 10
+     - 781.250
+   * - 3
+     - 6
+     - 15
+     - 781.250
+   * - 4
+     - 8
+     - 21
+     - 820.313
+   * - 5
+     - 10
+     - 26
+     - 812.500
+   * - 6
+     - 12
+     - 31
+     - 807.292
+   * - 7
+     - 14
+     - 37
+     - 825.893
+   * - 8
+     - 16
+     - 42
+     - 820.313
+   * - 9
+     - 18
+     - 47
+     - 815.972
+   * - 10
+     - 20
+     - 53
+     - 828.125
+   * - 11
+     - 22
+     - 58
+     - 823.864
+   * - 12
+     - 24
+     - 63
+     - 820.313
+   * - 13
+     - 26
+     - 69
+     - 829.327
+   * - 14
+     - 28
+     - 74
+     - 825.893
+   * - 15
+     - 30
+     - 79
+     - 822.917
+   * - 16
+     - 32
+     - 85
+     - 830.078
+   * - 17
+     - 34
+     - 90
+     - 827.206
+   * - 18
+     - 36
+     - 95
+     - 824.653
+   * - 19
+     - 38
+     - 100
+     - 822.368
+   * - 20
+     - 40
+     - 106
+     - 828.125
+   * - 21
+     - 42
+     - 111
+     - 825.893
+   * - 22
+     - 44
+     - 116
+     - 823.864
+   * - 23
+     - 46
+     - 122
+     - 828.804
+   * - 24
+     - 48
+     - 127
+     - 826.823
+   * - 25
+     - 50
+     - 127
+     - 793.750
+   * - 26
+     - 52
+     - 127
+     - 763.221
+   * - 27
+     - 54
+     - 127
+     - 734.954
+   * - 28
+     - 56
+     - 127
+     - 708.705
+   * - 29
+     - 58
+     - 127
+     - 684.267
+   * - 30
+     - 60
+     - 127
+     - 661.458
+   * - 31
+     - 62
+     - 127
+     - 640.121
+
+The lowest output of every row is 312.5 MHz (N = 2M).
+
+A settings change runs in this order:
+
+1. A partition checks the word against the accepted settings and passes it to
+   the spine. Of several words in one cycle the lowest port wins.
+2. If no transfer is under way, the spine freezes the word in the transfer
+   register and asserts the scheduling reset. The transfer register stays
+   frozen until the scheduling reset ends.
+3. Once the scheduling reset has reached every scheduling flop, the core side
+   raises the toggle. The control pins therefore never change while a request,
+   match or grant is running.
+4. The reference side loads the control register from the transfer register.
+5. The reference side ignores ``lock`` for 32 ``ref_clk`` cycles, because lock
+   falls only some time after a control change, and then waits until lock has
+   been high for 64 consecutive ``ref_clk`` cycles. It then sets the stable flag.
+6. The stable flag is synchronised into the core domain and the scheduling
+   reset ends, after at least four core cycles.
+
+If the stable flag is not set within 4,096 ``ref_clk`` cycles (26.2 us) of a
+load, the control register returns to 85/16 and the wait starts again as after a
+load. Release of ``rst_n`` is treated as a load of 85/16. The cycle numbers of
+this sequence at the ports are given in the interface document.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 30 28
+
+   * - Reset
+     - Asserted by
+     - Resets
+     - Does not reset
+   * - ``rst_n``
+     - Port ``rst_n``, low, asynchronous
+     - Everything with a reset: the ``ref_clk`` domain (control register to
+       85/16, handshake, counters, stable flag), the core side of the handshake,
+       the reset controller and, through the scheduling reset, all scheduling
+       logic
+     - Memory contents, bus stations
+   * - Scheduling reset
+     - ``rst_n``, stable flag low (lock not yet stable, or lost), a settings
+       transfer under way
+     - Every scheduling flop in the spine and the partitions (queues, matches
+       and grants in flight, pointers, length counters, class offsets, slot
+       time)
+     - The ``ref_clk`` domain, the PLL control register, the settings
+       handshake, the reset controller, memory contents, bus stations
+
+The scheduling reset is the one reset of a single domain. There is no reset of
+the ``ref_clk`` domain alone, because that domain is reset only by ``rst_n``,
+which resets the whole block. The bus stations have no reset and pass data in
+every cycle, also during either reset. In ``shift`` mode (``test_mode`` 1) the
+scheduling reset follows ``rst_n`` only and ``lock`` is ignored.
+
+``rst_n`` asserts the synchronisers, the reset controller, the settings
+handshake and the control register asynchronously, so they are known before the
+PLL runs. The scheduling reset leaves the reset controller's output flop and
+passes three register stages: stage 1 in the spine (one flop per partition and
+per group of spine units, driving the partition pin ``rst_n``), stage 2 (the
+partition's input flop or the spine unit's flop) and stage 3 (replicated
+distribution flops). Stage 3 resets every scheduling flop synchronously. The
+depth is the same everywhere, so every scheduling flop enters and leaves reset
+on the same edge. ``req_ready`` and ``req_flush`` are flops reset by stage 3. The
+scheduling reset lasts at least four cycles of a running clock, and clock gates
+are forced open while it is asserted.
+
+No memory is initialised after reset. Class queue validity is held in
+registers, and buffer entries are first allocated from a watermark counter, so
+a port accepts a request in the first cycle after the scheduling reset ends.
+
+Test modes and scan
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Function
+   * - ``func``
+     - 0
+     - 0
+     - Core clock from the PLL
+   * - ``shift``
+     - 1
+     - 1
+     - Core clock from ``scan_clk`` at 100 MHz, PLL bypassed, clock gates
+       forced on, every chain shifts
+
+Every core-domain flop of the scheduling logic and of the bus stations is on a
+scan chain. Each partition has 4 chains and the spine has 4. The top brings all
+36 to its own ports, partition k on ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]``
+and the spine on bits 35:32, balanced within 10% in length.
+
+The kit has no scan flop with asynchronous reset, so these flops are left off
+the chains:
+
+.. list-table:: Flops left off the scan chains
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Group
+     - Flops
+   * - Reset synchronisers
+     - The ``rst_n`` synchroniser of ``core_clk`` and that of ``ref_clk``
+   * - Reset controller
+     - Scheduling reset output flop, its length counter and the synchroniser
+       of the stable flag
+   * - Core side of the settings handshake
+     - Transfer register, transfer-under-way flag, request toggle and the
+       synchroniser of the acknowledge toggle
+   * - ``ref_clk`` domain
+     - Every flop: PLL control register, the reference side of the handshake
+       with its synchroniser, the ``lock`` synchroniser, the wait and lock
+       counters and the stable flag
+
+Partitions (input_scheduler)
+----------------------------
+
+Each port has 16 VOQs of up to 8 first-in first-out deadline classes, so a
+partition holds 2 x 16 x 8 = 256 class queues. The number of deadline classes
+per VOQ is the parameter ``NUM_CLASSES``, planned at 8 and accepted from 4 to 8.
+It is chosen from the first synthesis. The memory sizes below do not change
+with it.
+
+Memory map and word layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 28 40
+
+   * - Memory
+     - Count
+     - Address
+     - Contents
+   * - ``fakeram_256x64``
+     - 2
+     - Buffer entry 0 to 255 (one memory per port)
+     - Descriptor of a buffered cell, or the free-list link of a free entry
+   * - ``fakeram7_256x32``
+     - 1
+     - {port (1), VOQ (4), class (3)}
+     - State of one class queue
+   * - ``fakeregfile_32x46``
+     - 3
+     - {port (1), VOQ (4)}
+     - Head deadlines of the classes of one VOQ
+
+In an address the port bit is 0 for port 2k and 1 for port 2k+1, and the VOQ is
+the destination output. Class addresses at or above ``NUM_CLASSES`` are not
+used.
+
+.. list-table:: Descriptor word (``fakeram_256x64``)
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - next
+     - Next entry of the class queue, or of the free list for a free entry
+   * - 48:8
+     - handle
+     - Line-card buffer handle (41 bits)
+   * - 62:49
+     - arrival
+     - Slot time T at acceptance (14 bits)
+   * - 63
+     - unused
+     - Written as 0
+
+.. list-table:: Queue-state word (``fakeram7_256x32``)
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 7:0
+     - head
+     - First entry of the class queue
+   * - 15:8
+     - tail
+     - Last entry of the class queue
+   * - 24:16
+     - count
+     - Cells in the class queue, 0 to 256
+   * - 31:25
+     - unused
+     - Written as 0
+
+.. list-table:: Deadline word (``fakeregfile_32x46``)
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 13:0
+     - field 0
+     - Head deadline of class r
+   * - 27:14
+     - field 1
+     - Head deadline of class r + 3
+   * - 41:28
+     - field 2
+     - Head deadline of class r + 6
+   * - 45:42
+     - unused
+     - Never written
+
+Class c is held in register file r = c mod 3, field c div 3. With 8 classes the
+register files hold classes 0, 3, 6 and 1, 4, 7 and 2, 5. Every class of a VOQ
+is thus read in one cycle from the three register files, and for every
+``NUM_CLASSES`` from 4 to 8 all three are in use. A field is written alone
+through the register file's bit write mask. A field is meaningful only while its
+class queue is valid.
+
+The descriptor and queue-state memories have no write mask, so every write is a
+whole word. Linking a new cell behind the tail is a read-modify-write of the
+tail's descriptor.
+
+.. list-table:: Registers of a partition
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Register
+     - Size
+     - Reset value
+   * - Class queue valid
+     - 256 x 1
+     - 0
+   * - Free-list head, per port
+     - 8 bits
+     - Not used until the watermark reaches 256
+   * - Watermark, per port
+     - 9 bits
+     - 0
+   * - Aged flag, per buffer entry
+     - 2 x 256 x 1
+     - Cleared on allocation
+   * - VOQ length
+     - 32 x 9 bits
+     - 0
+   * - Class offset
+     - 2 x 8 x 12 bits
+     - 0
+   * - Slot time T
+     - 14 bits
+     - 0
+
+Per-slot operation schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The queue engine issues at most one operation per cycle, in fixed cycles of the
+slot. A partition serving ports 2k and 2k+1 issues in slot S + 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle k
+     - Operation
+   * - 1
+     - Dequeue for the match of port 2k in slot S
+   * - 2
+     - Dequeue for the match of port 2k+1 in slot S
+   * - 3
+     - Enqueue of the cell request accepted by port 2k in slot S
+   * - 4
+     - Enqueue of the cell request accepted by port 2k+1 in slot S
+   * - 12
+     - Grants of the matching of slot S leave the block
+   * - 0, 5 to 15
+     - No operation is issued. Idle memory cycles serve the deadline sweep and
+       the descriptor age sweep.
+
+An operation uses the five memory ports (queue-state memory, the two descriptor
+memories, register-file read and register-file write) in fixed cycles of a
+reservation table, so two operations never meet on a memory port. Operations on
+one VOQ take effect exactly in issue order (dequeue of port 2k, dequeue of port
+2k+1, enqueue of port 2k, enqueue of port 2k+1, then those of the next slot).
+Where the read-modify-writes of two operations overlap on one VOQ's deadline
+word, one class queue's state word or one descriptor, the queue engine forwards
+or stalls internally so that no operation reads stale data. The issue cycles and
+all timing seen at the ports stay fixed. In particular a dequeue's choice reads
+the deadline word of its VOQ only after every earlier operation on that VOQ has
+written its deadline and validity bit.
+
+The dequeue for a match of slot S therefore sees exactly the cells accepted in
+slots up to S - 1 that have not yet been dequeued. The match itself rests on
+cells accepted up to slot S - 3, so a dequeue never finds its VOQ empty.
+
+.. list-table:: Memory accesses per operation and port occupancy at saturation
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Memory port
+     - Accesses
+     - Busy cycles per slot
+   * - Descriptor memory, each
+     - Enqueue 4 (free-list read, new entry write, tail read, tail write),
+       dequeue 3 (head read, next head read, free-list write)
+     - 7 of 16
+   * - Queue-state memory
+     - One read and one write per operation
+     - 8 of 16
+   * - Register-file read
+     - At most one per operation
+     - At most 4 of 16
+   * - Register-file write
+     - At most one per operation
+     - At most 4 of 16
+
+At saturation a partition runs two enqueues and two dequeues per slot, one of
+each per port.
+
+Grant latency
+~~~~~~~~~~~~~
+
+The worst case is a match at visit 15 of slot S.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycle after the boundary of slot S
+   * - Match decided at visit 15
+     - 15
+   * - Match at the partition pins
+     - 16
+   * - Dequeue issued for port 2k or 2k+1
+     - 17 or 18
+   * - Deadline words read and class chosen
+     - by 20
+   * - Class queue state and head entry read
+     - by 22
+   * - Grant word held in the grant output
+     - by 23
+   * - Grant leaves the block
+     - 28
+
+The limit is 28 cycles from the slot boundary. The five
+cycles between the held grant word and its release absorb the forwarding and
+stalls of the queue engine.
+
+Deadline rules
+--------------
+
+All deadlines and slot times are 14 bits wide and wrap. sdiff(x, y) is the
+signed 14-bit difference ((x - y + 8192) mod 16384) - 8192. Time T counts slots
+from the end of the scheduling reset.
+
+The head deadline of a class queue is stored when a cell becomes its head, which
+happens on an enqueue into an empty class queue or on a dequeue that leaves the
+class queue not empty. For an operation issued in slot time T on a cell of
+class c with arrival slot a, the stored deadline is:
+
+- T - 4096 when the cell's true age T - a is 4,096 slots or more
+- a + offset[port][c] mod 16384 otherwise
+
+The true age comes from the entry's aged flag, ORed with (T - a) mod 16384 >=
+4096. The descriptor age sweep reads every entry of each descriptor memory in
+its idle cycles and sets the flag of an entry whose (T - a) mod 16384 is 4,096
+or more. The flag is cleared when the entry is allocated.
+
+A dequeue issued in slot time T chooses among the valid classes of its VOQ the
+one with the smallest key max(sdiff(d, T), -4096), where d is the stored head
+deadline. Of equal keys the lower class wins.
+
+Class offsets are below 4,096 slots, so a freshly stored deadline lies from
+T - 4096 to T + 4095 and every key lies from -4096 to 4095. The comparison of
+keys is therefore exact. The deadline sweep keeps stored values from wrapping.
+It visits the 32 VOQs in turn in the register files' idle cycles and moves any
+stored d with sdiff(d, T) < -4096 to T - 4096. It never works on a VOQ with an
+operation in flight, and its write is cancelled if an operation on that VOQ
+starts. It must reach every VOQ within 4,096 slots of a deadline falling more
+than 4,096 slots behind T, or the stored value reads as a future deadline. The
+sweep has no other effect, because the choice clamps the key at -4096.
+
+A class offset is 12 bits and is reset to 0 by the scheduling reset. The
+interface document gives the slot from which a written offset is used.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Slot
+     - 2,048 bits / 128 bits per cycle
+     - 16 cycles, 19.28 ns
+   * - Clock
+     - 106.25 Gb/s / 128 = 156.25 MHz x 85 / 16
+     - 830.078 MHz, 1.205 ns
+   * - Request word
+     - type 2 + destination 4 + class 3 + handle 41 + reserved 14
+     - 64 bits
+   * - Grant word
+     - handle 41 + destination 4 + class 3
+     - 48 bits
+   * - Descriptor word
+     - next 8 + handle 41 + arrival 14
+     - 63 of 64 bits
+   * - Queue-state word
+     - head 8 + tail 8 + count 9 (0 to 256)
+     - 25 of 32 bits
+   * - Deadline words
+     - 8 classes x 14 bits in three words of 3 x 14 bits
+     - 112 of 138 bits
+   * - Queue-state depth
+     - 2 ports x 16 VOQs x 8 classes
+     - 256 words
+   * - Register-file depth
+     - 2 ports x 16 VOQs
+     - 32 words
+   * - Weight
+     - floor(log2(256)) + 1
+     - at most 9, 4 bits
+   * - Descriptor occupancy
+     - enqueue 4 + dequeue 3 per port and slot
+     - 7 of 16 cycles
+   * - Queue-state occupancy
+     - 4 operations x (read + write)
+     - 8 of 16 cycles
+   * - Age sweep period
+     - 256 entries over at least 9 idle cycles per slot
+     - at most 29 slots, against 12,288
+   * - Deadline sweep period
+     - 32 VOQs over at least 12 idle read cycles per slot
+     - at most 3 slots, against 4,096
+   * - Offset and clamp span
+     - keys from -4096 to 4095
+     - below 2^13, exact
+   * - Grant latency
+     - release at cycle 12 of slot S + 1
+     - 28 of 28 cycles
+   * - Matcher loop
+     - masked weights, 120 comparisons, mask update (estimate)
+     - about 450 ps of 1,169 ps
+   * - SRAM read to next address
+     - estimate from the abstract views
+     - about 0.46 ns
+
+The age sweep must see an entry while (T - a) mod 16384 is 4,096 or more, which
+lasts 12,288 slots from the entry's 4,096th slot. 4,096 slots are 79 us.
+
+Floorplan
+---------
+
+The die holds two columns of four partitions around a central spine, about 4:5
+in width to height. The figures below are the first estimate. They are replaced
+by the figures derived from the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Item
+     - Derivation
+     - Value
+   * - Partition
+     - 110 x 84 um
+     - 9,240 um2
+   * - Macros per partition
+     - 2 x (16.72 x 42) + 8.36 x 42 + 3 x (6.08 x 16.8) um2
+     - 2,062 um2
+   * - Cells and taps at 53%
+     - 0.53 x 9,240 - 2,062 um2
+     - 2,835 um2
+   * - Mean cell area implied
+     - 2,835 um2 / 22,000 cells, taps included
+     - 0.13 um2
+   * - Die width
+     - 5 + 110 + 60 + 110 + 5 um
+     - 290 um
+   * - Die height
+     - 5 + 4 x 84 + 3 x 6 + 5 um
+     - 364 um
+   * - Aspect
+     - 290 / 364
+     - 0.80 (4:5)
+   * - Channels between partition rows
+     - 6 um, limit 12 um
+     - 6 um
+   * - Spine width
+     - PLL 30 um + 2 x 4 um halo + 2 x 11 um of top rows
+     - 60 um
+
+Utilization counts standard cells, taps and macros over the partition core. The
+partition outline at 53% is (cell area + tap area + 2,062 um2) / 0.53 from the
+first synthesis. The 5 um strips along the west and east edges hold the top's
+port buffers, and those along the south and north edges the top's pin rows. The
+spine width is set by the PLL with its halo. Its remaining 11 um on each side
+carry the top rows that pass the PLL, and the spine's 13,000 cells fill only a
+small part of its area.
+
+Partitions
+~~~~~~~~~~
+
+Partition pins are on M4. Request and grant pins lie on the port edge in port
+and bit order, 232 pins over 84 um at 0.36 um, about 7.5 M4 tracks per pin. The
+spine interface, clock, reset and scan pins, 48 in all, lie on the spine edge
+with the clock pin at its middle. The east column uses the same abstract
+mirrored.
+
+The two ``fakeram_256x64`` and the ``fakeram7_256x32`` (all 42 um tall) sit in a
+row on the partition's north edge, their pin edges facing shared pin channels.
+The descriptor memories are toward the port edge, the queue-state memory and
+the three register files toward the spine.
+
+Spine and PLL
+~~~~~~~~~~~~~
+
+``u_pll`` sits at the die centre in the spine, with a 4 um placement blockage
+around it and a routing blockage on M1 to M7 over it. The matcher is just north
+of it. Station 1 is in the south half of the spine and station 2 in the north
+half.
+
+Bus
+~~~
+
+``bus_in`` pins are on M7 along the south edge, spread over 150 um around the
+spine's centre line in bit order. ``bus_out`` pins are at the same x on the north
+edge. 544 bits over 150 um gives 0.276 um per bit, one bit in about 4.3 M7
+tracks of 0.064 um. The 30 um width of the PLL covers about 109 bits. They step
+aside on M6 south and north of the PLL and pass it on free M7 tracks beside it,
+which takes about 7 um of M7 and 7 um of M6 rows at each step. Between the
+stations the bus runs on M6 and M7 over the inner halves of the partitions,
+where it shares these layers with the weight and match wiring.
+
+Top pins
+~~~~~~~~
+
+Ports 0 to 7 are on the west edge and 8 to 15 on the east edge, 116 pins per
+port, 928 per edge. ``bus_in``, ``ref_clk``, ``rst_n``, ``core_clk_out`` and the
+test pins are on the south edge near the spine's centre line, ``bus_out`` on the
+north edge.
+
+Power
+-----
+
+Partitions use M1 to M5 and offer VDD and VSS as M5 straps. The top routes
+signals on M1 to M7 and distributes power on M8 and M9 from a bump grid of VDD
+and VSS at 50 um pitch, fed into the partitions' M5 straps through via stacks.
+The IR analysis feeds each bump over its whole pad (about 16 um), not at one
+point.
+
+``quadrant_pll`` has its own supply ``VDD_PLL`` at core voltage. Two bumps cannot
+both lie over a 30 x 24 um macro on a 50 um grid, because its diagonal is 38 um
+(design review finding DR-9). The grid is therefore aligned so that the PLL
+centre lies midway between two sites of one row, 25 um from each. Those two
+sites are 10 um outside the PLL's west and east edges and are the ``VDD_PLL``
+bumps. Their M9 and M8 straps run over the PLL to its pins. No core strap
+crosses the PLL below M8. The matcher sits one bump row north of the PLL, under
+core bumps.
+
+With the PLL centre at the die centre (145, 182) of a 290 x 364 um die, the
+sites lie at x = 20, 70, 120, 170, 220, 270 um and y = 32, 82, 132, 182, 232,
+282, 332 um, 42 sites in all. The sites (120, 182) and (170, 182) carry
+``VDD_PLL`` and the other 40 carry VDD and VSS. The site positions follow the
+final die outline. The alignment rule stays.
+
+The static IR-drop limit of 2% per rail is shared between the levels, because
+their drops add. A partition has 0.4% and the top 1.6%, which at the slow-corner
+supply of 0.63 V are 2.5 mV and 10.1 mV. ``VDD_PLL`` has the top's 1.6%. The PLL
+draws 3 mW, about 4.8 mA at 0.63 V, so the path from its two bumps to its pins
+may have at most about 2.1 ohm. The IR analysis reports the core drop at the
+matcher and the ``VDD_PLL`` drop.
+
+.. list-table:: Macro power
+   :header-rows: 1
+   :widths: 35 15 20 30
+
+   * - Macro
+     - Count
+     - Each
+     - Total
+   * - ``fakeram_256x64``
+     - 16
+     - 2.5 mW
+     - 40.0 mW
+   * - ``fakeram7_256x32``
+     - 8
+     - 1.5 mW
+     - 12.0 mW
+   * - ``fakeregfile_32x46``
+     - 24
+     - 0.6 mW
+     - 14.4 mW
+   * - ``quadrant_pll``
+     - 1
+     - 3 mW
+     - 3.0 mW (``VDD_PLL``)
+
+The memory figures are estimates, because the kit's memory views are abstracts
+with a typical corner only.
+
+Timing budgets
+--------------
+
+Timing is closed at 1.205 ns at SS, 0.63 V, 100 C with 5% OCV, and hold also at
+FF, with 36 ps setup and 8 ps hold uncertainty. Port budgets are given as the
+delay outside the port, against the mean arrival of the clock at the port
+registers. The same clock leaves on ``core_clk_out``.
+
+.. list-table:: Top port budgets
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Ports
+     - Outside
+     - Left inside
+   * - Requests, ``req_ready``, ``req_flush``, grants
+     - 600 ps
+     - 1,205 - 36 - 600 = 569 ps
+   * - ``bus_in``, ``bus_out``
+     - 540 ps
+     - 1,205 - 36 - 540 = 629 ps, edge to station
+   * - Scan ports in ``shift``
+     - 3 ns
+     - 10 - 3 = 7 ns
+
+The request, grant, ``req_ready`` and ``req_flush`` pins of a partition connect
+straight to block ports through a port buffer in the 5 um edge strip. The top
+keeps 40 ps of the 569 ps for that buffer and wire, so the partition sees 640 ps
+outside its pins. The spine interface pins connect to spine flops up to about
+200 um of buffered wire away. The spine keeps 540 ps for its flop and that wire,
+leaving the partition 629 ps.
+
+.. list-table:: Partition port budgets
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Pins of ``input_scheduler``
+     - Outside
+     - Left to the partition
+   * - ``req_valid``, ``req_data``, ``req_ready``, ``req_flush``,
+       ``grant_valid``, ``grant_data``
+     - 640 ps
+     - 1,205 - 36 - 640 = 529 ps
+   * - ``rst_n``, ``slot_start``, ``weight_output``, ``weight_value``,
+       ``match_valid``, ``match_output``, ``pll_settings_valid``,
+       ``pll_settings``, ``scan_in``, ``scan_out``
+     - 540 ps
+     - 1,205 - 36 - 540 = 629 ps
+   * - Every pin in ``shift``
+     - 3 ns
+     - 7 ns
+
+Between the stations the bus has a whole cycle less uncertainty, 1,169 ps, for
+the run past the PLL.
+
+Measured size
+-------------
+
+This subsection is filled from the first synthesis run. It will give the cell
+counts of ``input_scheduler`` and of the spine, the chosen ``NUM_CLASSES``, the
+partition outline at 53% utilization, the final die outline and the measured
+slack, and these figures replace the estimates above.
