@@ -1,0 +1,52 @@
+module sched_buffer_manager (
+  input  logic       clk,
+  input  logic       reset_n,
+  input  logic       allocate,
+  input  logic [7:0] pop_next,
+  input  logic       free,
+  input  logic [7:0] free_entry,
+  output logic [7:0] free_head,
+  output logic       list_only,
+  output logic [7:0] fresh_entry
+);
+
+  logic [8:0] watermark;
+  logic [8:0] list_length;
+
+  // entries below the watermark have been handed out once, the rest never
+  assign list_only = watermark[8];
+  assign fresh_entry = watermark[7:0];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      watermark <= 9'd0;
+      free_head <= 8'd0;
+    end else if (free) begin
+      free_head <= free_entry;
+    end else if (allocate) begin
+      if (list_only)
+        free_head <= pop_next;
+      else
+        watermark <= watermark + 9'd1;
+    end
+  end
+
+  // list length, for the checks only
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      list_length <= 9'd0;
+    else if (free)
+      list_length <= list_length + 9'd1;
+    else if (allocate && list_only)
+      list_length <= list_length - 9'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      no_allocate_and_free: assert (!(allocate && free));
+      no_empty_list_allocate: assert (!(allocate && list_only && list_length == 9'd0));
+      list_within_buffer: assert (list_length <= 9'd256);
+    end
+  end
+
+endmodule

@@ -1,0 +1,39 @@
+module sched_slot_timer (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        slot_start,
+  output logic [15:0] phase,
+  output logic [13:0] slot_time,
+  output logic [13:0] slot_previous
+);
+
+  logic        slot_start_q;
+  logic [15:0] phase_next;
+
+  // realign on the spine's slot start, else rotate
+  assign phase_next = slot_start_q ? 16'h0002 : {phase[14:0], phase[15]};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot_start_q <= 1'b0;
+      phase <= 16'h8000;
+      slot_time <= 14'h3fff;
+      slot_previous <= 14'h3ffe;
+    end else begin
+      slot_start_q <= slot_start;
+      phase <= phase_next;
+      if (phase_next[0]) begin
+        slot_time <= slot_time + 14'd1;
+        slot_previous <= slot_time;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      phase_one_hot: assert ((phase & (phase - 16'd1)) == 16'd0 && phase != 16'd0);
+      slot_start_aligned: assert (!slot_start_q || phase[0]);
+    end
+  end
+
+endmodule
