@@ -44,6 +44,8 @@ module quadrant_pll (
     end
   endtask
 
+  always_comb ctrl_seen = ctrl;
+
   // output follows the setting at once, before lock falls
   always @(ctrl) begin
     change_count = change_count + 1;

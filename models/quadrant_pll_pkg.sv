@@ -12,4 +12,7 @@ package quadrant_pll_pkg;
   // each increment drops lock at the next ref_clk edge
   int unsigned lock_drop_count = 0;
 
+  // the control pins as the PLL sees them, for the testbench
+  logic [11:0] ctrl_seen;
+
 endpackage
