@@ -104,6 +104,7 @@ module spine_matcher (
     end
   end
 
-  single_winner: assert property (@(posedge clk) (match & (match - 16'd1)) == 16'd0);
+  single_winner: assert property (@(posedge clk) disable iff (reset_stage3_n !== 1'b1)
+    (match & (match - 16'd1)) == 16'd0);
 
 endmodule

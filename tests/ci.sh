@@ -1,0 +1,67 @@
+#!/bin/bash
+# checks run on every landing: sources, bench and mutants at both levels, the partition
+# through placement with its floorplan check, equivalence of that netlist, and early sign-off
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  local start=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ok $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAILED $name ($((SECONDS - start)) s)"
+    tail -25 "build/ci/$name.log"
+  fi
+}
+
+# a check that must fail on its bad input
+step_fails() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAILED $name (passed on a bad input)"
+  else
+    passed=$((passed + 1))
+    echo "ok $name (failed on its bad input, as it must)"
+  fi
+}
+
+# sources and bench
+step function-partition signoff run signoff/input_scheduler.toml --only lock,design,bench,mutants --out build/ci/signoff-input_scheduler
+step function-top signoff run signoff/pigfish_arb.toml --only lock,design,bench,mutants --out build/ci/signoff-pigfish_arb
+
+# partition through global placement, then its floorplan and scan targets
+step place-partition make input_scheduler-place
+step floorplan-partition make input_scheduler-check
+step_fails floorplan-partition-bad make input_scheduler-check-bad
+
+# equivalence of the placed netlist with the RTL
+step equivalence-partition bash tools/eqcheck/run.sh build/input_scheduler/6_placed.def
+step equivalence-partition-bad bash tools/eqcheck/run.sh --self-test build/input_scheduler/6_placed.def
+
+# scan shift through every chain of the placed partition, and the four-state power-up of the top
+step scan-shift-partition bash tests/scan_shift/run.sh build/input_scheduler/6_placed.def input_scheduler
+step four-state-top bash tests/four_state/run.sh
+
+# constraints and taps before routing
+step early-partition signoff run signoff/input_scheduler.toml --early build/input_scheduler/6_placed.def --out build/ci/early-input_scheduler
+step synth-top make pigfish_arb-synth
+step early-top signoff run signoff/pigfish_arb.toml --early build/pigfish_arb/1_synth.v --out build/ci/early-pigfish_arb
+
+echo "failed:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
