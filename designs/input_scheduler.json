@@ -57,7 +57,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=lockdrop",
+      "+test=rst_n",
+      "+test=settings",
+      "+test=crossing",
+      "+test=latency",
+      "+test=interlock",
+      "+test=deadline"
     ],
     "instance": "dut.u_sched_0",
     "timescale": "1ns/1ps"

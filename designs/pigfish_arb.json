@@ -62,7 +62,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=lockdrop",
+      "+test=rst_n",
+      "+test=settings",
+      "+test=crossing",
+      "+test=latency",
+      "+test=interlock",
+      "+test=deadline"
     ],
     "timescale": "1ns/1ps"
   },

@@ -35,14 +35,14 @@ module sched_age_sweep #(
   end
 
   // an allocation on the edge of a set wins, because its descriptor is newer than the one read
-  for (genvar e = 0; e < 256; e++) begin : g_entry
-    always_ff @(posedge clk) begin
-      if (!reset_n)
-        aged[e] <= 1'b0;
-      else if (clear && clear_entry == e)
-        aged[e] <= 1'b0;
-      else if (set && pointer == e)
-        aged[e] <= 1'b1;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      aged <= '0;
+    end else begin
+      if (set)
+        aged[pointer] <= 1'b1;
+      if (clear)
+        aged[clear_entry] <= 1'b0;
     end
   end
 
