@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: tools/eqcheck/run.sh [--self-test] NETLIST.v|LAYOUT.def [TOP]
+# usage: tools/equivalence/run.sh [--self-test] NETLIST.v|LAYOUT.def [TOP]
 # only exit 0 passes: 1 is a difference, 2 no answer, 3 and above a refused input
 set -u
 self_test=0
@@ -73,7 +73,7 @@ else
   mkdir $work/in/stages
 fi
 
-sed -e "s|@TOP@|$top|g" -e "s|@LIBERTY@|$(echo $liberty | sed 's/ /, /g')|" tools/eqcheck/job.yaml.in > $work/job.yaml
+sed -e "s|@TOP@|$top|g" -e "s|@LIBERTY@|$(echo $liberty | sed 's/ /, /g')|" tools/equivalence/job.yaml.in > $work/job.yaml
 
 cd $work
 start=$(date +%s)
