@@ -17,6 +17,11 @@ name = "fakeram7_256x32"
 name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.v"]
 
+# the top's PLL, for the testbench that tests this partition where it stands
+[[macro]]
+name = "quadrant_pll"
+model = ["models/quadrant_pll_model.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/input_scheduler.sdc"]
@@ -24,6 +29,42 @@ sdc = ["constraints/input_scheduler.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/input_scheduler.sdc"]
+
+# port budgets of the partition, derived from the top's in the specification
+
+# request and grant pins: 600 ps at the block port and 40 ps of top-level wire and buffer
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_ns = [0.0, 0.64]
+output_ns = [0.0, 0.64]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "grant_*"
+modes = ["func"]
+output_ns = [0.0, 0.64]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# spine interface, reset and test pins: flops in the spine
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.54]
+output_ns = [0.0, 0.54]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# every pin during scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -50,8 +50,8 @@ step floorplan-partition make input_scheduler-check
 step_fails floorplan-partition-bad make input_scheduler-check-bad
 
 # equivalence of the placed netlist with the RTL
-step equivalence-partition bash tools/eqcheck/run.sh build/input_scheduler/6_placed.def
-step equivalence-partition-bad bash tools/eqcheck/run.sh --self-test build/input_scheduler/6_placed.def
+step equivalence-partition bash tools/equivalence/run.sh build/input_scheduler/6_placed.def
+step equivalence-partition-bad bash tools/equivalence/run.sh --self-test build/input_scheduler/6_placed.def
 
 # scan shift through every chain of the placed partition, and the four-state power-up of the top
 step scan-shift-partition bash tests/scan_shift/run.sh build/input_scheduler/6_placed.def input_scheduler

@@ -1,0 +1,77 @@
+source /opt/signoff/sdc.tcl
+
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode flow
+}
+
+# clocks
+if {$mode eq "shift"} {
+  create_clock -name scan_clk -period 10000 [get_ports clk]
+  set clock scan_clk
+} else {
+  create_clock -name core_clk -period 1205 [get_ports clk]
+  set clock core_clk
+}
+set_clock_uncertainty -setup 36 [get_clocks $clock]
+set_clock_uncertainty -hold 8 [get_clocks $clock]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks $clock]
+}
+
+# modes; the layout flow leaves the test controls free and times them as inputs, so shift paths get hold repair
+if {$mode eq "func"} {
+  # functional mode holds the test controls low
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+} elseif {$mode eq "shift"} {
+  # shift mode holds the test controls high
+  set_case_analysis 1 [get_ports {test_mode scan_en}]
+}
+
+# derates
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+# the memories have a typical view only, so they take twice the margin
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
+
+# drivers and loads; views for the top are written without the drivers, which would count into every arc
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# interfaces
+set request_inputs [get_ports {req_valid* req_data*}]
+set port_outputs [get_ports {req_ready* req_flush* grant_valid* grant_data*}]
+set spine_inputs [get_ports {rst_n slot_start weight_output* match_valid* match_output*}]
+set spine_outputs [get_ports {weight_value* pll_settings*}]
+if {$mode eq "flow"} {
+  set test_inputs [get_ports {scan_in* scan_en test_mode}]
+} else {
+  set test_inputs [get_ports {scan_in*}]
+}
+set test_outputs [get_ports {scan_out*}]
+
+set outside [at_mean_arrival $clock]
+
+if {$mode eq "shift"} {
+  # shift: every port 3 ns outside of the 10 ns test clock
+  set_input_delay {*}$outside -max 3000 [concat $request_inputs $spine_inputs $test_inputs]
+  set_input_delay {*}$outside -min 0 [concat $request_inputs $spine_inputs $test_inputs]
+  set_output_delay {*}$outside -max 3000 [concat $port_outputs $spine_outputs $test_outputs]
+  set_output_delay {*}$outside -min 0 [concat $port_outputs $spine_outputs $test_outputs]
+} else {
+  # request and grant ports: 600 ps at the block port and 40 ps for the top's wire and buffer
+  set_input_delay {*}$outside -max 640 $request_inputs
+  set_input_delay {*}$outside -min 0 $request_inputs
+  set_output_delay {*}$outside -max 640 $port_outputs
+  set_output_delay {*}$outside -min 0 $port_outputs
+
+  # spine interface: flops in the spine, up to 200 um of buffered wire away
+  set_input_delay {*}$outside -max 540 [concat $spine_inputs $test_inputs]
+  set_input_delay {*}$outside -min 0 [concat $spine_inputs $test_inputs]
+  set_output_delay {*}$outside -max 540 [concat $spine_outputs $test_outputs]
+  set_output_delay {*}$outside -min 0 [concat $spine_outputs $test_outputs]
+}

@@ -1,0 +1,123 @@
+P := $(BUILD)/input_scheduler
+PARTITION_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/input_scheduler.json"))["files"]))')
+PARTITION_SDC := constraints/input_scheduler.sdc
+
+$(P)/%: export DESIGN := input_scheduler
+$(P)/%: export SDC_FILE := $(PARTITION_SDC)
+$(P)/%: export REPORTS := $(P)/reports
+
+# every stage
+$(P)/%: export SIGNAL_LAYERS := M2-M5
+$(P)/%: export CLOCK_LAYERS := M3-M5
+COMMON_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS
+
+# floorplan
+$(P)/%: export CORE_UTILIZATION := 53
+$(P)/%: export ASPECT_WIDTH := 110
+$(P)/%: export ASPECT_HEIGHT := 84
+$(P)/%: export MACRO_HALO := 2
+$(P)/%: export ROW_MIN_WIDTH := 14
+$(P)/%: export TAP_DISTANCE := 48
+$(P)/%: export CHANNEL_NETS_PER_UM := 29
+$(P)/%: export PIN_LAYER := M4
+$(P)/%: export STRAP_WIDTH := 0.216
+$(P)/%: export STRAP_PITCH := 5.76
+FLOORPLAN_SETTINGS := CORE_UTILIZATION ASPECT_WIDTH ASPECT_HEIGHT MACRO_HALO ROW_MIN_WIDTH TAP_DISTANCE \
+  CHANNEL_NETS_PER_UM PIN_LAYER STRAP_WIDTH STRAP_PITCH
+
+# placement and scan
+$(P)/%: export PLACE_DENSITY := 0.62
+$(P)/%: export SCAN_CHAINS := 4
+$(P)/%: export MAX_FANOUT := 24
+
+# clock tree and repair
+$(P)/%: export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+$(P)/%: export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+$(P)/%: export CTS_CLUSTER_SIZE := 24
+$(P)/%: export CTS_MAX_SKEW := 30
+$(P)/%: export SETUP_MARGIN := 10
+$(P)/%: export HOLD_MARGIN := 6
+REPAIR_SETTINGS := SETUP_MARGIN HOLD_MARGIN
+
+# routing
+$(P)/%: export ROUTING_ADJUSTMENT := 0.3
+$(P)/%: export FILL_CELLS := DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*
+
+$(P)/1_synth.v: $(P)/stamps/1_synth.sha
+	$(call synthesize,input_scheduler,$(P)/synth,$(PARTITION_RTL),,$(PARTITION_SDC))
+	cp $(P)/synth/synth.v $@
+
+$(P)/stamps/1_synth.sha: FORCE
+	@tclsh flow/common/stamp.tcl $@ $(PARTITION_RTL) tools/synth.tcl $(PARTITION_SDC) \
+	  -- $(PARTITION_RTL) $(SYNTH_EFFORT) $(DONT_USE_CELLS) $(LIB_SLOW) $(MACRO_LIBS)
+
+# $(call partition_stage,NAME,INPUT,SCRIPTS,TREE,SETTINGS): the first script makes NAME.odb and NAME.def from INPUT.
+# TREE is 1 once the clock tree stands. Private, so that the stages before do not inherit them.
+define partition_stage
+$(P)/$(1).odb: private export IN_DB := $(2)
+$(P)/$(1).odb: private export OUT := $(P)/$(1)
+$(P)/$(1).odb: private export CLOCK_TREE_BUILT := $(4)
+$(P)/$(1).odb: $(P)/stamps/$(1).sha
+	$$(call stage,$(firstword $(3)),$(P)/logs/$(1).log)
+
+$(P)/stamps/$(1).sha: $(2) FORCE
+	@tclsh flow/common/stamp.tcl $$@ $(2) $(3) flow/common/open.tcl $(PARTITION_SDC) \
+	  -- $(4) $$(foreach v,$(COMMON_SETTINGS) $(5),$$(v)=$$($$(v)))
+endef
+
+$(eval $(call partition_stage,2_floorplan,$(P)/1_synth.v,flow/partition/floorplan.tcl flow/partition/pins.tcl flow/partition/pdn.tcl,0,$(FLOORPLAN_SETTINGS)))
+$(eval $(call partition_stage,3_scan,$(P)/2_floorplan.odb,flow/common/scan_swap.tcl,0,))
+$(eval $(call partition_stage,4_gplace,$(P)/3_scan.odb,flow/partition/place.tcl,0,PLACE_DENSITY))
+$(eval $(call partition_stage,5_stitch,$(P)/4_gplace.odb,flow/common/scan_stitch.tcl,0,SCAN_CHAINS))
+$(eval $(call partition_stage,6_placed,$(P)/5_stitch.odb,flow/common/repair.tcl flow/common/checks.tcl,0,MAX_FANOUT))
+$(eval $(call partition_stage,7_cts,$(P)/6_placed.odb,flow/common/cts.tcl,0,CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_ARGS $(REPAIR_SETTINGS)))
+$(eval $(call partition_stage,8_groute,$(P)/7_cts.odb,flow/common/global_route.tcl,1,ROUTING_ADJUSTMENT $(REPAIR_SETTINGS)))
+$(eval $(call partition_stage,9_droute,$(P)/8_groute.odb,flow/common/detail_route.tcl $(ROUTED_REPAIR_HOOK),1,FILL_CELLS $(REPAIR_SETTINGS)))
+$(eval $(call partition_stage,10_final,$(P)/9_droute.odb,flow/common/finish.tcl,1,))
+
+# hand-off views: one timing view per corner, each in a session of its own, and the merged GDS
+$(P)/views/input_scheduler_%.lib: $(P)/10_final.odb flow/common/views.tcl
+	export IN_DB=$(P)/10_final.odb SPEF=$(P)/final.spef OUT=$(P)/view VIEW=$@ VIEW_CORNER=$*; \
+	  $(call stage,flow/common/views.tcl,$(P)/logs/view_$*.log)
+
+$(P)/final.gds: $(P)/10_final.odb
+	$(call merge_gds,input_scheduler,$(P)/final.def,$(P),$@)
+
+.PHONY: input_scheduler-synth input_scheduler-floorplan input_scheduler-scan input_scheduler-gplace \
+  input_scheduler-stitch input_scheduler-place input_scheduler-early-def input_scheduler-cts \
+  input_scheduler-groute input_scheduler-droute input_scheduler-finish input_scheduler-views \
+  input_scheduler-check input_scheduler-check-bad input_scheduler-clean
+input_scheduler-synth: $(P)/1_synth.v
+input_scheduler-floorplan: $(P)/2_floorplan.odb
+input_scheduler-scan: $(P)/3_scan.odb
+input_scheduler-gplace: $(P)/4_gplace.odb
+input_scheduler-stitch: $(P)/5_stitch.odb
+input_scheduler-place: $(P)/6_placed.odb
+input_scheduler-cts: $(P)/7_cts.odb
+input_scheduler-groute: $(P)/8_groute.odb
+input_scheduler-droute: $(P)/9_droute.odb
+input_scheduler-finish: $(P)/10_final.odb $(P)/final.gds input_scheduler-views
+input_scheduler-views: $(P)/views/input_scheduler_ss.lib $(P)/views/input_scheduler_tt.lib $(P)/views/input_scheduler_ff.lib
+
+# the placed layout as DEF, for the early sign-off run
+input_scheduler-early-def: $(P)/6_placed.odb
+	@echo $(P)/6_placed.def
+
+# floorplan and scan targets on the placed layout; on the damaged copy the same check must fail, so that
+# target exits non-zero as long as the check works
+input_scheduler-check: $(P)/reports/check_floorplan.txt
+input_scheduler-check-bad: $(P)/reports/check_damaged.txt
+
+$(P)/reports/check_damaged.txt: $(P)/6_placed.odb tests/check_floorplan.tcl tests/cases/floorplan_damaged.tcl
+	export IN_DB=$< OUT=$(P)/check CHECK_CASE=tests/cases/floorplan_damaged.tcl; \
+	  $(PNR) -log $(P)/logs/check_damaged.log tests/check_floorplan.tcl > /dev/null 2>&1; status=$$?; \
+	  grep -h "^check" $(P)/logs/check_damaged.log; exit $$status
+	touch $@
+
+$(P)/reports/check_floorplan.txt: $(P)/6_placed.odb tests/check_floorplan.tcl
+	export IN_DB=$< OUT=$(P)/check; $(call stage,tests/check_floorplan.tcl,$(P)/logs/check_floorplan.log)
+	grep -h "^check" $(P)/logs/check_floorplan.log | tee $@
+
+input_scheduler-clean:
+	rm -rf $(P)/synth $(P)/stamps $(P)/logs $(P)/reports $(P)/views $(P)/*.odb $(P)/*.def $(P)/*.v \
+	  $(P)/*.spef $(P)/*.gds $(P)/*.lyt
