@@ -20,6 +20,8 @@ model = ["models/fakeregfile_32x46.v"]
 # the top's PLL, for the testbench that tests this partition where it stands
 [[macro]]
 name = "quadrant_pll"
+lef = "views/quadrant_pll.lef"
+lib = { slow = "views/quadrant_pll_ss.lib", typical = "views/quadrant_pll_tt.lib", fast = "views/quadrant_pll_ff.lib" }
 model = ["models/quadrant_pll_model.sv"]
 
 [[mode]]
