@@ -4,7 +4,9 @@ pigfish-arb design review
 The plan of pigfish-arb was reviewed against the requirements before design
 work. The findings DR-1 to DR-9 below were confirmed and fixed. A second review
 of the plan added the cases R2-1 to R2-5, which were fixed in the same way.
-Testbench runs are named by their plusargs.
+Test-mode entry and exit, which neither review examined, have the last row.
+Testbench runs are named by their plusargs. Every testbench run compares each
+``req_ready``, ``req_flush`` and grant with the reference model in its cycle.
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +27,9 @@ Testbench runs are named by their plusargs.
      - Pipelined queue engine issuing one operation per cycle in fixed cycles
        of the slot, with a fixed reservation table on the five memory ports.
        Latency recomputed for the worst case.
-     - ``+test=workload`` (``grants_per_slot`` 16). ``+test=latency`` (both
-       ports of one partition matched at visits 14 and 15 with enqueues of both
-       ports in flight). Grant latency assertion in every run.
+     - ``+test=workload`` (16 grants per slot over 400 saturated slots).
+       ``+test=latency`` (both ports of every partition matched at visits 14
+       and 15 with enqueues of both ports in flight).
    * - DR-2
      - A port matched at visit 15 of slot s and at visit 0 of slot s + 1 gets
        grants in cycles 22 and 23, both inside slot s + 1, so a grant's cycle
@@ -35,18 +37,19 @@ Testbench runs are named by their plusargs.
      - medium
      - Every grant of the matching of slot s leaves in cycle 12 of slot s + 1,
        28 cycles after the boundary of slot s.
-     - ``+test=latency`` (visit 15 followed by visit 0). Assertion that a
-       port's ``grant_valid`` is high only in cycle 12, at most once per slot.
+     - ``+test=latency`` (every port matched at visit 15 and then at visit 0).
+       Assertions that grants leave only in cycle 12 and that a port holds
+       at most one grant at a time.
    * - DR-3
      - A dequeue reads its VOQ's deadline word on the edge on which an enqueue
        into another, empty class of the VOQ sets the valid bit and writes the
        deadline. The choice takes a stale deadline (700) as live and grants the
        later head (950 before 900).
      - medium
-     - The choice reads a VOQ's deadline word only after every earlier
-       operation on that VOQ has written its deadline and validity bit.
+     - The reservation table puts every deadline and validity write of a slot
+       before the next read of that VOQ's deadline word.
      - ``+test=interlock`` (enqueues into an empty class of the dequeued VOQ
-       at every offset the schedule allows, with a stale earlier field),
+       just before and just after the dequeue, in every cycle of the slot),
        checked against the reference model.
    * - DR-4
      - The scheduling reset cleared the core toggle of the settings handshake
@@ -58,8 +61,8 @@ Testbench runs are named by their plusargs.
        controller are reset by ``rst_n`` alone, with asynchronous assertion.
        The scheduling reset resets only the scheduling logic.
      - ``+test=settings`` (settings written once and twice, each followed by
-       a relock). Four-state simulation of power-up with ``clk_out`` held low
-       until lock.
+       a loss of lock that must not repeat the transfer). The four-state
+       power-up simulation with ``clk_out`` held low until lock.
    * - DR-5
      - A setting with M = 0 never locks and held the block in reset with no
        in-band way out. N = 86, M = 16 runs at 839.8 MHz, above the signed-off
@@ -71,9 +74,11 @@ Testbench runs are named by their plusargs.
        change and released after lock has been high for 64 ``ref_clk``
        cycles. Return to 85/16 after 4,096 ``ref_clk`` cycles without lock.
      - ``+test=settings`` with a PLL model whose lock-fall delay is set per
-       case and which never locks for M = 0. Cases M = 0, a ratio above 85/16,
-       a small step and a late lock fall. No grant between acceptance and
-       release, recovery without ``rst_n``.
+       case. Words with M = 0, a ratio above 85/16, N below 2M or a
+       must-be-zero bit set start no reset. A small step, a lock fall at the
+       data-sheet maximum of 100 ns, a lock that returns within the 32 ignored
+       ``ref_clk`` cycles, and a setting that never locks and returns to 85/16
+       without ``rst_n``.
    * - DR-6
      - A newer setting replaced the transfer register while the reference
        side sampled it, so the control register could take N from one setting
@@ -82,10 +87,10 @@ Testbench runs are named by their plusargs.
      - The transfer register is frozen from its load to the end of the
        transfer. Settings words accepted during a transfer are discarded, and
        of several in one cycle the lowest port wins.
-     - ``+test=settings_race`` (two settings words from different ports 1 to
-       20 cycles apart, swept against the ``ref_clk`` phase, only whole
-       settings at the control pins). Clock-domain crossing check of
-       sign-off.
+     - ``+test=crossing`` (two settings words from different ports 0 to 20
+       cycles apart at six or more of eight ``ref_clk`` phases, only whole
+       settings at the control pins, and settings words 2 to 8 cycles ahead
+       of a loss of lock). Clock-domain crossing check of sign-off.
    * - DR-7
      - The spine took the reset at the synchroniser and the partitions one or
        more registers later, so a partition accepted a settings word that the
@@ -96,9 +101,10 @@ Testbench runs are named by their plusargs.
      - The scheduling reset reaches every flop through the same number of
        stages, and ``req_ready`` comes from it. Clock gates are forced open in
        reset. The reset lasts at least four cycles of a running clock.
-     - Four-state simulation from all-unknown with clock gates closed.
-       ``+test=reset_sched`` and ``+test=reset_rst_n`` (reset in mid-traffic
-       with a configuration word offered in every cycle around assertion).
+     - The four-state power-up simulation from all-unknown with clock gates
+       closed. ``+test=lockdrop`` and ``+test=rst_n`` (resets in mid-traffic
+       with a cell offered on every port through the reset and accepted in the
+       first cycle after it, ``rst_n`` landing in every cycle of the slot).
        Assertion that every validity bit is clear after release.
    * - DR-8
      - Class offsets 0 and 9,000, both legal 14-bit values, make the signed
@@ -109,8 +115,9 @@ Testbench runs are named by their plusargs.
      - Offsets below 4,096, larger ones discarded. A sweep in the register
        files' idle cycles moves every head deadline more than 4,096 slots
        behind the slot time up to the slot time minus 4,096.
-     - ``+test=deadline`` (offsets 4,096 apart and a queue starved for 9,000
-       slots, across the 14-bit wrap), checked against the reference model.
+     - ``+test=deadline`` (offsets 0 and 4,095 on one port, a discarded offset
+       of 9,000, and queues starved for 9,000 slots across the 14-bit wrap),
+       checked against the reference model.
    * - DR-9
      - On a 50 um bump grid two bumps cannot both lie over the 30 x 24 um PLL,
        whose diagonal is 38 um. The second bump falls over the matcher, and
@@ -120,9 +127,10 @@ Testbench runs are named by their plusargs.
        of one row, 10 um outside its edges. These are the ``VDD_PLL`` bumps,
        with M8 and M9 straps over the PLL. Matcher one bump row north. Each
        bump fed over its pad in the IR analysis.
-     - IR analysis of the routed top with the PLL at 3 mW and workload
-       activity (core drop at the matcher and ``VDD_PLL`` drop, each against
-       1.6%). Floorplan check of the bump sites.
+     - The top floorplan check (bump sites, ``VDD_PLL`` straps, core bumps
+       north of the PLL). The IR analysis of the routed top with the PLL at
+       3 mW and workload activity (core drop at the matcher and ``VDD_PLL``
+       drop, each against 1.6%).
    * - R2-1
      - The port budgets of 600 ps and 540 ps refer to the core clock, which
        ``u_pll`` generates inside the block. The block had no clock output, so
@@ -132,7 +140,7 @@ Testbench runs are named by their plusargs.
      - Output ``core_clk_out`` on the south edge, taken from the core clock
        tree. Port budgets specified against it.
      - Sign-off timing of the port budgets. Flat timing across both levels.
-       Floorplan check of the pin sides.
+       The top floorplan check of the pin sides.
    * - R2-2
      - Arrival slots are stored in 14 bits. A cell that waits 9,000 slots
        behind a starved head becomes head with an arrival that reads 7,384
@@ -144,7 +152,8 @@ Testbench runs are named by their plusargs.
        and cleared on allocation. A cell aged 4,096 slots or more is given the
        head deadline T - 4096 when it becomes head.
      - ``+test=deadline`` (cells that become head after more than 2^13 and
-       more than 2^14 slots). ``+test=random``.
+       more than 2^14 slots, in buffer entries that differ in every bit).
+       ``+test=random``.
    * - R2-3
      - The choice compared heads pairwise by their signed 14-bit difference,
        which is exact only while all heads lie within 2^13 slots of each other.
@@ -163,12 +172,13 @@ Testbench runs are named by their plusargs.
        at the queue-state word and at the class choice, but not overlapping
        read-modify-writes of deadline words and descriptors.
      - medium
-     - Operations on one VOQ take effect exactly in issue order, with
-       forwarding or stalls inside the queue engine. The sweep never works on
-       a VOQ with an operation in flight, and its write is cancelled when one
-       starts.
+     - Operations on one VOQ take effect exactly in issue order, because every
+       write of the reservation table comes before any later read that
+       depends on it. The sweep reads in cycle 13 and writes in cycle 15, when
+       no operation is in flight.
      - ``+test=interlock`` and ``+test=random``, checked against the
-       sequential reference model. ``+test=deadline`` with the sweep active.
+       sequential reference model. ``+test=deadline`` with choices decided by
+       the sweep at both values of every VOQ address bit.
    * - R2-5
      - A settings change or a loss of lock resets the scheduling logic and
        discards every queued cell, but the line card got no sign of it. A low
@@ -177,19 +187,30 @@ Testbench runs are named by their plusargs.
      - high
      - Output ``req_flush`` per port, high exactly while the scheduling logic
        is in reset. Its rise voids every accepted request not yet granted.
-     - ``+test=reset_sched``, ``+test=reset_rst_n`` and ``+test=settings``
-       (every handle accepted before the rise of ``req_flush`` is granted
-       before it or voided, none is granted after it).
+     - ``+test=lockdrop``, ``+test=rst_n`` and ``+test=settings`` (every
+       handle accepted before the rise of ``req_flush`` is granted before it
+       or voided, none is granted after it).
+   * - TM
+     - Neither review examined how the block enters and leaves test mode.
+     - not rated
+     - ``test_mode`` selects ``scan_clk`` at a plain clock mux after the PLL
+       and makes the scheduling reset follow ``rst_n`` only. The integration
+       notes let it change only while ``rst_n`` is low.
+     - ``+test=testmode`` (the block starts in test mode and runs traffic on
+       ``scan_clk`` with ``core_clk_out`` following it, a loss of lock that
+       never recovers starts no reset, ``rst_n`` alone resets it, then
+       ``test_mode`` falls while ``rst_n`` is low and the block relocks at
+       85/16 and grants again).
 
-Points recomputed and found to hold:
+Points recomputed and found to hold in the review:
 
 - the widths of the request, grant and memory words
 - the 830.078 MHz setting
 - the weight lookahead against the rotation
 - the round-robin tie rule
 - the memory port occupancy at saturation
-- the partition area at 53% utilization in 110 x 84 um
-- the 290 x 364 um die outline
+- the partition area at 53% utilization
+- the die outline at about 4:5
 - the pin pitches on every edge
 - the room for the bus past the PLL
 - the port budgets
@@ -197,4 +218,6 @@ Points recomputed and found to hold:
 - the SRAM read to the next SRAM address at about 0.46 ns
 - the hold buffers at the SRAMs
 
-Test-mode entry and exit were not examined in that round.
+The partition area, the die outline, the pin pitches and the room for the bus
+were later derived again from the synthesized size (the specification, section
+Floorplan).

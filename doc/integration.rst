@@ -57,7 +57,9 @@ interface document gives the cycles.
 
 In ``func`` mode ``test_mode`` and ``scan_en`` must be held at 0. In ``shift``
 mode both are 1, the PLL is bypassed and the 36 scan chains shift from
-``scan_in`` to ``scan_out`` on ``scan_clk``.
+``scan_in`` to ``scan_out`` on ``scan_clk``. ``test_mode`` may change only
+while ``rst_n`` is low, because it switches the core clock at a plain
+multiplexer that is not glitch-free.
 
 Port budgets
 ------------
@@ -105,10 +107,10 @@ Pins
    * - East
      - Ports 8 to 15, the same signals
    * - South
-     - ``bus_in`` on M7, spread over about 150 um around the block's vertical
-       centre line in bit order. ``ref_clk``, ``rst_n``, ``core_clk_out``,
-       ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``
-       near the centre line.
+     - ``bus_in`` on M7, in bit order around the block's vertical centre
+       line at the pitch given in the specification (section Bus).
+       ``ref_clk``, ``rst_n``, ``core_clk_out``, ``scan_clk``, ``test_mode``,
+       ``scan_en``, ``scan_in`` and ``scan_out`` near the centre line.
    * - North
      - ``bus_out`` on M7, every bit at the same x as its ``bus_in`` bit
 
@@ -130,8 +132,8 @@ aligned so that the PLL centre lies midway between two sites of one row. Those
 two sites, 25 um west and 25 um east of the PLL centre and 10 um outside its
 edges, are the ``VDD_PLL`` bumps. The chip's bump map must use the block's grid
 and give these two sites to ``VDD_PLL``, connected to a supply at core voltage.
-Every other site of the block carries VDD or VSS. For the first estimate of the
-outline (290 x 364 um) the specification lists the 42 sites.
+Every other site of the block carries VDD or VSS. The specification lists the
+42 sites and their nets (section Power).
 
 The static IR-drop limit is 2% per rail, counted from the bumps, for VDD, VSS
 and ``VDD_PLL`` alike. It is shared as 0.4% inside a partition and 1.6% in the

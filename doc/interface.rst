@@ -296,6 +296,9 @@ discarded:
 - a PLL control word outside the accepted settings of the specification (M at
   least 1, N at least 2M, 16N at most 85M)
 
+``NUM_CLASSES`` is 8, so every 3-bit class index is in range and the class
+checks discard no word.
+
 A discarded word uses the slot's one transfer. It is not counted in the buffer
 use and gets no grant, so the handshake never stalls on a bad word.
 
@@ -387,7 +390,7 @@ Configuration words write two kinds of register. Neither can be read back.
    * - PLL control
      - Type 3, target 1, accepted by any port
      - 12 bits
-     - N = 85, M = 16 (0x855), by ``rst_n`` only
+     - {M, N} = {16, 85}, the word 0x855, by ``rst_n`` only
      - After the settings sequence
 
 A class offset accepted in slot s is written at the end of cycle 15 of slot
@@ -437,20 +440,23 @@ Resets
 ``rst_n`` resets the whole block. Its assertion is asynchronous.
 ``req_flush`` rises and ``req_ready`` falls at the fourth rising edge of
 ``core_clk`` after ``rst_n`` falls, provided the clock runs. The control
-register returns to 85/16 at once. When the PLL ran at
-another setting, the clock can therefore change before ``req_flush`` rises, and
-a grant in those cycles is not guaranteed. After ``rst_n`` rises, the block
-waits for the PLL as after a settings change and starts with cycle 0 of slot 0.
-At power-up ``req_ready``, ``req_flush`` and ``grant_valid`` are defined from
-the fourth rising edge of ``core_clk_out`` with ``rst_n`` low. The PLL model
-holds ``clk_out`` low until the PLL first locks.
+register returns to 85/16 at once. When the PLL ran at another setting, the
+clock can therefore change before ``req_flush`` rises, and a grant in those
+cycles is not guaranteed. After ``rst_n`` rises, the block waits for the PLL
+as after a settings change and starts with cycle 0 of slot 0. At power-up
+``req_ready``, ``req_flush`` and ``grant_valid`` are defined from the fourth
+rising edge of ``core_clk_out`` with ``rst_n`` low. The PLL model holds
+``clk_out`` low until the PLL first locks.
 
 The scheduling reset alone is asserted by a settings change and by a loss of
 lock. The ports see ``req_flush`` high and ``req_ready`` and ``grant_valid`` low
 for its length. It voids every accepted word not yet granted, clears the class
 offsets, the round-robin pointers and the slot time, and keeps the PLL control
 register. A loss of lock is asynchronous, so the cycle in which ``req_flush``
-rises after it is not fixed.
+rises after it is not fixed. The timeout of 4,096 ``ref_clk`` cycles runs only
+after a load of the control register. After a loss of lock at any other time
+the reset lasts until lock has been stable again, so a loss of lock that never
+recovers needs ``rst_n``.
 
 The ingress cell bus has no reset. In ``func`` mode ``bus_out`` in cycle t equals
 ``bus_in`` in cycle t - 2, bit for bit, in every cycle, also during either reset.
@@ -493,15 +499,18 @@ follows.
        in slot s, every head deadline of that class loaded from slot s + 2 on
        uses the new offset, also for cells accepted before slot s. Head
        deadlines loaded in slot s + 1 or earlier keep the old one.
-   * - ``rst_n`` during a settings transfer
+   * - ``rst_n`` soon after a settings word is accepted, or during its
+       transfer
      - The transfer is abandoned and the control register returns to 85/16.
        The new setting is lost.
    * - A loss of lock during a settings transfer
      - The transfer goes on. The scheduling reset ends when lock is stable at
        the new setting, or at 85/16 after a timeout.
-   * - A PLL settings word accepted just before a scheduling reset from
-       ``rst_n`` or a loss of lock
-     - The order is free. The word is either applied whole or discarded.
+   * - A PLL settings word accepted in cycle t just before a loss of lock
+     - The word is lost if ``req_flush`` rises in cycles t + 1 to t + 4,
+       because that reset was already under way. If ``req_flush`` rises from
+       t + 5 on, the word is already frozen. It is applied, and the reset ends
+       once lock is stable at the new setting.
    * - A request in the cycles before ``req_flush`` rises
      - Accepted if ``req_ready`` is high, then voided by the rise of
        ``req_flush``

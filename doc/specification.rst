@@ -454,9 +454,13 @@ Test modes and scan
        forced on, every chain shifts
 
 Every core-domain flop of the scheduling logic and of the bus stations is on a
-scan chain. Each partition has 4 chains and the spine has 4. The top brings all
-36 to its own ports, partition k on ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]``
-and the spine on bits 35:32, balanced within 10% in length.
+scan chain. Each partition has four chains of 565 and 566 flops. The spine has
+four chains, cut from its flops in equal shares, whose lengths the top-level
+flow reports when it stitches them. The top brings all 36 to its own ports,
+partition k on ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` and the spine on
+bits 35:32. The kit's scan flop has an inverted output only, so every stage of
+a chain inverts. A chain of odd length therefore ends in an inverter, and every
+chain is non-inverting from ``scan_in`` to ``scan_out``.
 
 The kit has no scan flop with asynchronous reset, so these flops are left off
 the chains:
@@ -483,11 +487,11 @@ the chains:
 Partitions (input_scheduler)
 ----------------------------
 
-Each port has 16 VOQs of up to 8 first-in first-out deadline classes, so a
+Each port has 16 VOQs of 8 first-in first-out deadline classes, so a
 partition holds 2 x 16 x 8 = 256 class queues. The number of deadline classes
-per VOQ is the parameter ``NUM_CLASSES``, planned at 8 and accepted from 4 to 8.
-It is chosen from the first synthesis. The memory sizes below do not change
-with it.
+per VOQ is the parameter ``NUM_CLASSES``. It may be set from 4 to 8 and is 8,
+the top of that range, because the partition with eight classes is well below
+its planned size (see Cell count). The memory sizes below do not change with it.
 
 Memory map and word layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -613,6 +617,9 @@ tail's descriptor.
    * - Class offset
      - 2 x 8 x 12 bits
      - 0
+   * - Grant hold, per port
+     - 48 bits and a valid bit
+     - Valid bit 0
    * - Slot time T
      - 14 bits
      - 0
@@ -630,55 +637,161 @@ slot. A partition serving ports 2k and 2k+1 issues in slot S + 1:
    * - Cycle k
      - Operation
    * - 1
-     - Dequeue for the match of port 2k in slot S
+     - Dequeue D0 for the match of port 2k in slot S
    * - 2
-     - Dequeue for the match of port 2k+1 in slot S
+     - Dequeue D1 for the match of port 2k+1 in slot S
    * - 3
-     - Enqueue of the cell request accepted by port 2k in slot S
+     - Enqueue E0 of the cell request accepted by port 2k in slot S
    * - 4
-     - Enqueue of the cell request accepted by port 2k+1 in slot S
-   * - 12
-     - Grants of the matching of slot S leave the block
-   * - 0, 5 to 15
-     - No operation is issued. Idle memory cycles serve the deadline sweep and
-       the descriptor age sweep.
+     - Enqueue E1 of the cell request accepted by port 2k+1 in slot S
 
-An operation uses the five memory ports (queue-state memory, the two descriptor
-memories, register-file read and register-file write) in fixed cycles of a
-reservation table, so two operations never meet on a memory port. Operations on
-one VOQ take effect exactly in issue order (dequeue of port 2k, dequeue of port
-2k+1, enqueue of port 2k, enqueue of port 2k+1, then those of the next slot).
-Where the read-modify-writes of two operations overlap on one VOQ's deadline
-word, one class queue's state word or one descriptor, the queue engine forwards
-or stalls internally so that no operation reads stale data. The issue cycles and
-all timing seen at the ports stay fixed. In particular a dequeue's choice reads
-the deadline word of its VOQ only after every earlier operation on that VOQ has
-written its deadline and validity bit.
+Each operation then uses the memory ports in fixed cycles of the reservation
+table below, and every step of port 2k+1 comes one cycle after the same step of
+port 2k. Descriptor memory 0 belongs to port 2k and descriptor memory 1 to port
+2k+1. An enqueue pops the free list only once its port's watermark has reached
+256. A dequeue writes the deadline of its new head only when the class queue
+stays non-empty, and an enqueue writes a deadline only when its target class
+queue was empty.
+
+.. list-table:: Reservation table, cycle k of slot S + 1
+   :header-rows: 1
+   :widths: 8 20 18 18 18 18
+
+   * - k
+     - Register files
+     - Queue-state memory
+     - Descriptor memory 0
+     - Descriptor memory 1
+     - Other
+   * - 1
+     - D0 read
+     -
+     -
+     -
+     -
+   * - 2
+     - D1 read
+     -
+     -
+     -
+     -
+   * - 3
+     -
+     -
+     - E0 free-list pop
+     -
+     -
+   * - 4
+     -
+     - D0 read
+     - E0 new-entry write
+     - E1 free-list pop
+     -
+   * - 5
+     -
+     - D1 read
+     - D0 head read
+     - E1 new-entry write
+     -
+   * - 6
+     -
+     - D0 write
+     - D0 next read
+     - D1 head read
+     -
+   * - 7
+     -
+     - D1 write
+     - D0 free-list push
+     - D1 next read
+     -
+   * - 8
+     - D0 head deadline write
+     - E0 read
+     -
+     - D1 free-list push
+     -
+   * - 9
+     - D1 head deadline write
+     - E1 read
+     - E0 tail read
+     -
+     -
+   * - 10
+     - E0 head deadline write
+     - E0 write
+     - E0 tail-link write
+     - E1 tail read
+     -
+   * - 11
+     - E1 head deadline write
+     - E1 write
+     -
+     - E1 tail-link write
+     -
+   * - 12
+     -
+     -
+     -
+     -
+     - Grants of the matching of slot S leave the block
+   * - 13
+     - Deadline sweep read
+     -
+     - Age sweep
+     -
+     - Length counters add the cells accepted in slot S - 1, at the end of
+       the cycle
+   * - 14
+     -
+     -
+     -
+     - Age sweep
+     -
+   * - 15
+     - Deadline sweep write
+     -
+     -
+     -
+     - Class offsets accepted in slot S written at the end of the cycle
+
+Operations on one VOQ take effect exactly in issue order (D0, D1, E0, E1, then
+those of the next slot). The table gives this order without forwarding or
+stalls, because every write comes before any later read that depends on it. The
+register-file writes of a slot end in cycle 11, before the dequeue reads of the
+next slot. A dequeue writes its class queue's state, or clears the queue's
+validity bit, in cycle 6 or 7, before the enqueue of the same port reads them
+in cycle 8 or 9. Operations of the two ports never share a VOQ, because the
+port is part of every address.
 
 The dequeue for a match of slot S therefore sees exactly the cells accepted in
 slots up to S - 1 that have not yet been dequeued. The match itself rests on
 cells accepted up to slot S - 3, so a dequeue never finds its VOQ empty.
 
-.. list-table:: Memory accesses per operation and port occupancy at saturation
+The grant word is loaded into its port's grant hold at the end of cycle 6
+(port 2k) or 7 (port 2k+1) and leaves the block in cycle 12 of the same slot.
+A port has one dequeue per slot, always issued in the same cycle, so one hold
+register per port is enough.
+
+.. list-table:: Memory port occupancy at saturation
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 30 50 20
 
    * - Memory port
-     - Accesses
-     - Busy cycles per slot
+     - Accesses per slot
+     - Busy cycles, at most
    * - Descriptor memory, each
-     - Enqueue 4 (free-list read, new entry write, tail read, tail write),
-       dequeue 3 (head read, next head read, free-list write)
-     - 7 of 16
+     - Enqueue 4, dequeue 3, age sweep 1
+     - 8 of 16
    * - Queue-state memory
      - One read and one write per operation
      - 8 of 16
    * - Register-file read
-     - At most one per operation
-     - At most 4 of 16
+     - Two dequeues, deadline sweep
+     - 3 of 16
    * - Register-file write
-     - At most one per operation
-     - At most 4 of 16
+     - Four operations, deadline sweep
+     - 5 of 16
 
 At saturation a partition runs two enqueues and two dequeues per slot, one of
 each per port.
@@ -698,20 +811,19 @@ The worst case is a match at visit 15 of slot S.
      - 15
    * - Match at the partition pins
      - 16
-   * - Dequeue issued for port 2k or 2k+1
+   * - Deadline words read for port 2k or 2k+1
      - 17 or 18
-   * - Deadline words read and class chosen
-     - by 20
-   * - Class queue state and head entry read
-     - by 22
-   * - Grant word held in the grant output
-     - by 23
+   * - Class chosen, class queue state read
+     - 20 or 21
+   * - Head descriptor read
+     - 21 or 22
+   * - Grant word in the grant hold
+     - from 23 or 24
    * - Grant leaves the block
      - 28
 
-The limit is 28 cycles from the slot boundary. The five
-cycles between the held grant word and its release absorb the forwarding and
-stalls of the queue engine.
+The limit is 28 cycles from the slot boundary, and every grant leaves exactly
+then.
 
 Deadline rules
 --------------
@@ -729,9 +841,10 @@ class c with arrival slot a, the stored deadline is:
 - a + offset[port][c] mod 16384 otherwise
 
 The true age comes from the entry's aged flag, ORed with (T - a) mod 16384 >=
-4096. The descriptor age sweep reads every entry of each descriptor memory in
-its idle cycles and sets the flag of an entry whose (T - a) mod 16384 is 4,096
-or more. The flag is cleared when the entry is allocated.
+4096. The descriptor age sweep reads one entry of each descriptor memory per
+slot, port 2k's in cycle 13 and port 2k+1's in cycle 14, and sets the flag of
+an entry whose (T - a) mod 16384 is 4,096 or more. It passes over all 256
+entries every 256 slots. The flag is cleared when the entry is allocated.
 
 A dequeue issued in slot time T chooses among the valid classes of its VOQ the
 one with the smallest key max(sdiff(d, T), -4096), where d is the stored head
@@ -740,12 +853,13 @@ deadline. Of equal keys the lower class wins.
 Class offsets are below 4,096 slots, so a freshly stored deadline lies from
 T - 4096 to T + 4095 and every key lies from -4096 to 4095. The comparison of
 keys is therefore exact. The deadline sweep keeps stored values from wrapping.
-It visits the 32 VOQs in turn in the register files' idle cycles and moves any
-stored d with sdiff(d, T) < -4096 to T - 4096. It never works on a VOQ with an
-operation in flight, and its write is cancelled if an operation on that VOQ
-starts. It must reach every VOQ within 4,096 slots of a deadline falling more
-than 4,096 slots behind T, or the stored value reads as a future deadline. The
-sweep has no other effect, because the choice clamps the key at -4096.
+It takes one VOQ per slot in turn, reads its deadline word in cycle 13 and
+moves any stored d with sdiff(d, T) < -4096 to T - 4096 with a write in cycle
+15. No operation is in flight in cycles 13 to 15, so the sweep never skips a
+VOQ and never has a write cancelled, and it visits every VOQ once in 32 slots.
+It must reach every VOQ within 4,096 slots of a deadline falling more than
+4,096 slots behind T, or the stored value reads as a future deadline. The sweep
+has no other effect, because the choice clamps the key at -4096.
 
 A class offset is 12 bits and is reset to 0 by the scheduling reset. The
 interface document gives the slot from which a written offset is used.
@@ -790,18 +904,12 @@ Sizes and margins
    * - Weight
      - floor(log2(256)) + 1
      - at most 9, 4 bits
-   * - Descriptor occupancy
-     - enqueue 4 + dequeue 3 per port and slot
-     - 7 of 16 cycles
-   * - Queue-state occupancy
-     - 4 operations x (read + write)
-     - 8 of 16 cycles
    * - Age sweep period
-     - 256 entries over at least 9 idle cycles per slot
-     - at most 29 slots, against 12,288
+     - 256 entries, one per port and slot
+     - 256 slots, against 12,288
    * - Deadline sweep period
-     - 32 VOQs over at least 12 idle read cycles per slot
-     - at most 3 slots, against 4,096
+     - 32 VOQs, one per slot
+     - 32 slots, against 4,096
    * - Offset and clamp span
      - keys from -4096 to 4095
      - below 2^13, exact
@@ -818,89 +926,150 @@ Sizes and margins
 The age sweep must see an entry while (T - a) mod 16384 is 4,096 or more, which
 lasts 12,288 slots from the entry's 4,096th slot. 4,096 slots are 79 us.
 
+Cell count
+----------
+
+The partition was synthesized with eight deadline classes and placed and routed
+in run P1. No logic was added or removed to reach these counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 40 24
+
+   * - Part
+     - Plan
+     - Measured
+     - Planned now
+   * - ``input_scheduler``
+     - 22,000 cells
+     - 11,302 cells after synthesis (2,262 flops, 24 clock gates) and its six
+       memories, 13,256 cells placed and routed (run P1)
+     - about 13,300 cells
+   * - Spine
+     - 13,000 cells
+     - about 4,400 cells after synthesis, 1,088 of them bus-station flops
+     - about 4,400 cells and the top level's repair buffers
+
+The whole block is therefore planned at about 112,000 placed standard cells,
+eight partitions of 13,256 cells and the top level's own cells, instead of
+189,000.
+The 48 memories and the PLL are unchanged. The cell ceilings of 44,000 for a
+partition and 26,000 for the top level still hold.
+
 Floorplan
 ---------
 
 The die holds two columns of four partitions around a central spine, about 4:5
-in width to height. The figures below are the first estimate. They are replaced
-by the figures derived from the first synthesis.
+in width to height. Both outlines are derived from the synthesized size, the
+partition's in run P1 and the top level's in run T2.
 
-.. list-table::
+Partitions
+~~~~~~~~~~
+
+.. list-table:: Partition outline (run P1)
    :header-rows: 1
    :widths: 30 50 20
 
    * - Item
      - Derivation
      - Value
-   * - Partition
-     - 110 x 84 um
-     - 9,240 um2
-   * - Macros per partition
+   * - Memories
      - 2 x (16.72 x 42) + 8.36 x 42 + 3 x (6.08 x 16.8) um2
      - 2,062 um2
-   * - Cells and taps at 53%
-     - 0.53 x 9,240 - 2,062 um2
-     - 2,835 um2
-   * - Mean cell area implied
-     - 2,835 um2 / 22,000 cells, taps included
-     - 0.13 um2
-   * - Die width
-     - 5 + 110 + 60 + 110 + 5 um
-     - 290 um
-   * - Die height
-     - 5 + 4 x 84 + 3 x 6 + 5 um
-     - 364 um
-   * - Aspect
-     - 290 / 364
-     - 0.80 (4:5)
-   * - Channels between partition rows
-     - 6 um, limit 12 um
-     - 6 um
-   * - Spine width
-     - PLL 30 um + 2 x 4 um halo + 2 x 11 um of top rows
-     - 60 um
+   * - Area at 53%
+     - (1,721 um2 of cells with their scan twins + 2,062 um2 of memories +
+       56 um2 of taps) / 0.53
+     - 7,245 um2
+   * - Core at the plan's aspect of 110:84
+     - width sqrt(7,245 x 110 / 84) um, height 7,245 um2 / width
+     - 97.4 x 74.4 um
+   * - North edge
+     - 16.72 + 9.6 + 16.72 + 8.36 + 18.3 + 6.08 um of memories and pin
+       channels, 2 um halo, 14 um of rows beside them
+     - at least 91.8 um
+   * - West edge
+     - descriptor memory 42 um, halo 2 um, clearance 2 um, 232 request and
+       grant pins x 0.096 um (two M4 tracks)
+     - at least 68.3 um
+   * - Core
+     - 97.4 x 74.4 um rounded up to the site and row grid
+     - 97.63 x 74.52 um
+   * - Die
+     - core + 2 x 0.864 um by core + 2 x 1.08 um
+     - 99.36 x 76.68 um
 
 Utilization counts standard cells, taps and macros over the partition core. The
-partition outline at 53% is (cell area + tap area + 2,062 um2) / 0.53 from the
-first synthesis. The 5 um strips along the west and east edges hold the top's
-port buffers, and those along the south and north edges the top's pin rows. The
-spine width is set by the PLL with its halo. Its remaining 11 um on each side
-carry the top rows that pass the PLL, and the spine's 13,000 cells fill only a
-small part of its area.
+area sets the outline, because the memory row and the port pins both fit within
+it.
 
-Partitions
-~~~~~~~~~~
+Partition pins are on M4. The request and grant pins lie on the west edge,
+which is the port edge, below descriptor memory 0 in port and bit order. The
+spine interface, clock, reset and scan pins, 48 in all, lie on the east edge
+with the clock pin at its middle, the spine interface above it and the reset
+and test pins below it. The east column uses the same abstract mirrored.
 
-Partition pins are on M4. Request and grant pins lie on the port edge in port
-and bit order, 232 pins over 84 um at 0.36 um, about 7.5 M4 tracks per pin. The
-spine interface, clock, reset and scan pins, 48 in all, lie on the spine edge
-with the clock pin at its middle. The east column uses the same abstract
-mirrored.
+The six memories stand flush with the north edge of the core, each with a 2 um
+halo. From west to east they are descriptor memory 0 (mirrored, MY) and
+descriptor memory 1, whose pin edges face each other across a 9.6 um pin
+channel, then the queue-state memory (MY), whose pins face an 18.3 um channel
+shared with the three register files, stacked in one column on the spine side.
+Each channel is as wide as the pins that face into it need at 29 nets per um.
 
-The two ``fakeram_256x64`` and the ``fakeram7_256x32`` (all 42 um tall) sit in a
-row on the partition's north edge, their pin edges facing shared pin channels.
-The descriptor memories are toward the port edge, the queue-state memory and
-the three register files toward the spine.
+A partition routes on M1 to M5. VDD and VSS run as M1 and M2 rails under the
+rows and as M5 straps, which are the partition's supply pins.
 
-Spine and PLL
-~~~~~~~~~~~~~
+Top level
+~~~~~~~~~
 
-``u_pll`` sits at the die centre in the spine, with a 4 um placement blockage
-around it and a routing blockage on M1 to M7 over it. The matcher is just north
-of it. Station 1 is in the south half of the spine and station 2 in the north
-half.
+.. list-table:: Top outline (run T2)
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Item
+     - Derivation
+     - Value
+   * - Spine width
+     - PLL 30 um + 2 x 4 um halo + about 2 x 11 um beside it
+     - 60.05 um
+   * - Die width
+     - 2 x 5 um port strips + 2 x 99.36 um partitions + 60.05 um spine
+     - 268.758 um
+   * - Die height
+     - 2 x 5 um strips + 4 x 76.68 um partitions + 3 channels of about 6 um
+     - 334.800 um
+   * - Aspect
+     - 268.758 / 334.800
+     - 0.80 (4:5)
+   * - Channels between partition rows
+     - limit 12 um
+     - about 6 um
+
+The 5 um strips along the west and east edges hold the top level's port
+buffers, and those along the south and north edges its pin rows. The spine
+width is set by the PLL with its halo. The spine's cells fill only a small part
+of its area.
+
+``u_pll`` sits at the die centre in the spine, with its centre at (134.376,
+167.424), a 4 um placement blockage around it and a routing blockage on M1 to
+M7 over it. The matcher is placed in a 50 um region just north of the PLL
+halo, under the core bumps of the next row north. Bus station 1 is placed in a
+40 um band south of the PLL halo and station 2 in a 40 um band north of the
+matcher region. The stations are kept near the PLL because in run T1, where
+they stood at the die edges next to the bus pins, their clock latency reached
+about 700 ps against 170 ps at the partitions' clock pins. That moved the mean
+clock arrival, from which the port budgets count, and broke the request
+budgets.
 
 Bus
 ~~~
 
-``bus_in`` pins are on M7 along the south edge, spread over 150 um around the
-spine's centre line in bit order. ``bus_out`` pins are at the same x on the north
-edge. 544 bits over 150 um gives 0.276 um per bit, one bit in about 4.3 M7
-tracks of 0.064 um. The 30 um width of the PLL covers about 109 bits. They step
-aside on M6 south and north of the PLL and pass it on free M7 tracks beside it,
-which takes about 7 um of M7 and 7 um of M6 rows at each step. Between the
-stations the bus runs on M6 and M7 over the inner halves of the partitions,
-where it shares these layers with the weight and match wiring.
+``bus_in`` pins are on M7 along the south edge, in bit order at a 0.256 um
+pitch over about 139 um around the spine's centre line. ``bus_out`` pins are at
+the same x on the north edge. The bus needs 544 x 0.064 um, about 35 um, of M7
+tracks, while the spine leaves about 11 um on each side of the PLL and its
+halo. Between the stations the bus therefore also runs on M6 and M7 over the
+inner halves of the partitions, where it shares these layers with the weight
+and match wiring.
 
 Top pins
 ~~~~~~~~
@@ -913,26 +1082,26 @@ north edge.
 Power
 -----
 
-Partitions use M1 to M5 and offer VDD and VSS as M5 straps. The top routes
-signals on M1 to M7 and distributes power on M8 and M9 from a bump grid of VDD
-and VSS at 50 um pitch, fed into the partitions' M5 straps through via stacks.
-The IR analysis feeds each bump over its whole pad (about 16 um), not at one
-point.
+The top level routes signals on M1 to M7 and distributes power on M8 and M9
+from a bump grid of VDD and VSS at 50 um pitch, fed into the partitions' M5
+straps through via stacks. The M8 straps are 1.6 um wide, with VDD and VSS
+alternating every 6 um. The M9 straps are 1.6 um wide and alternate every 5 um,
+so two straps of each net lie under every 16 um pad. The IR analysis feeds each
+bump over its whole pad, not at one point.
 
 ``quadrant_pll`` has its own supply ``VDD_PLL`` at core voltage. Two bumps cannot
 both lie over a 30 x 24 um macro on a 50 um grid, because its diagonal is 38 um
-(design review finding DR-9). The grid is therefore aligned so that the PLL
-centre lies midway between two sites of one row, 25 um from each. Those two
-sites are 10 um outside the PLL's west and east edges and are the ``VDD_PLL``
-bumps. Their M9 and M8 straps run over the PLL to its pins. No core strap
-crosses the PLL below M8. The matcher sits one bump row north of the PLL, under
-core bumps.
+(the design review, finding DR-9). The grid is therefore anchored on the PLL
+centre, which lies midway between two sites of one row, 25 um from each. Those
+two sites, at (109.376, 167.424) and (159.376, 167.424), 10 um outside the
+PLL's west and east edges, are the ``VDD_PLL`` bumps. ``VDD_PLL`` has four M9
+straps under each of its pads and two M8 straps over the PLL to its pins. No
+core strap crosses the PLL below M8.
 
-With the PLL centre at the die centre (145, 182) of a 290 x 364 um die, the
-sites lie at x = 20, 70, 120, 170, 220, 270 um and y = 32, 82, 132, 182, 232,
-282, 332 um, 42 sites in all. The sites (120, 182) and (170, 182) carry
-``VDD_PLL`` and the other 40 carry VDD and VSS. The site positions follow the
-final die outline. The alignment rule stays.
+The 42 sites lie at x = 9.376, 59.376, 109.376, 159.376, 209.376 and 259.376
+um and y = 17.424, 67.424, 117.424, 167.424, 217.424, 267.424 and 317.424 um.
+Apart from the two ``VDD_PLL`` sites they alternate between VDD and VSS in both
+directions, with VDD on the south-west site.
 
 The static IR-drop limit of 2% per rail is shared between the levels, because
 their drops add. A partition has 0.4% and the top 1.6%, which at the slow-corner
@@ -1023,11 +1192,3 @@ leaving the partition 629 ps.
 
 Between the stations the bus has a whole cycle less uncertainty, 1,169 ps, for
 the run past the PLL.
-
-Measured size
--------------
-
-This subsection is filled from the first synthesis run. It will give the cell
-counts of ``input_scheduler`` and of the spine, the chosen ``NUM_CLASSES``, the
-partition outline at 53% utilization, the final die outline and the measured
-slack, and these figures replace the estimates above.
