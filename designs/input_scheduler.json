@@ -66,7 +66,8 @@
       "+test=crossing",
       "+test=latency",
       "+test=interlock",
-      "+test=deadline"
+      "+test=deadline",
+      "+test=testmode"
     ],
     "instance": "dut.u_sched_0",
     "timescale": "1ns/1ps"

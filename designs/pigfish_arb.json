@@ -5,9 +5,6 @@
     "rtl/common/sched_deadline_regfile.sv",
     "rtl/common/sched_descriptor_ram.sv",
     "rtl/common/sched_queue_state_ram.sv",
-    "rtl/common/cell_clock_buffer.sv",
-    "rtl/common/cell_clock_mux.sv",
-    "rtl/common/cell_sync.sv",
     "rtl/partition/input_scheduler.sv",
     "rtl/partition/sched_age_sweep.sv",
     "rtl/partition/sched_buffer_manager.sv",
@@ -21,6 +18,9 @@
     "rtl/partition/sched_settings_forward.sv",
     "rtl/partition/sched_slot_timer.sv",
     "rtl/partition/sched_voq_length.sv",
+    "rtl/common/cell_clock_buffer.sv",
+    "rtl/common/cell_clock_mux.sv",
+    "rtl/common/cell_sync.sv",
     "rtl/spine/spine_bus_station.sv",
     "rtl/spine/spine_match_distributor.sv",
     "rtl/spine/spine_matcher.sv",
@@ -42,7 +42,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -71,7 +71,8 @@
       "+test=crossing",
       "+test=latency",
       "+test=interlock",
-      "+test=deadline"
+      "+test=deadline",
+      "+test=testmode"
     ],
     "timescale": "1ns/1ps"
   },

@@ -26,6 +26,7 @@ package pigfish_model_pkg;
     int          destination;
     int          class_index;
     longint      arrival;
+    int          entry;
   } cell_t;
 
   typedef struct {
@@ -164,6 +165,8 @@ package pigfish_model_pkg;
     // queues
     cell_t         queues[CLASS_QUEUES][$];
     longint        head_deadline[CLASS_QUEUES];
+    longint        head_unflagged[CLASS_QUEUES];
+    int            allocated[PORTS];
     int            length[PORTS][OUTPUTS];
     int            pointer[OUTPUTS];
     length_add_t   length_adds[$];
@@ -211,6 +214,11 @@ package pigfish_model_pkg;
     longint        longest_wait;
     int            latency_pair_partition[8];
     int            back_to_back_port[PORTS];
+    longint        count_sweep_needed;
+    int            sweep_address_bits[8][5][2];
+    longint        count_flag_needed;
+    int            aged_entry_bits[PORTS][8][2];
+    int            peak_length[PORTS][OUTPUTS];
 
     function new();
       clear_state();
@@ -247,6 +255,86 @@ package pigfish_model_pkg;
       for (int p = 0; p < PORTS; p++) begin
         back_to_back_port[p] = 0;
       end
+      count_sweep_needed = 0;
+      for (int j = 0; j < 8; j++) begin
+        for (int b = 0; b < 5; b++) begin
+          sweep_address_bits[j][b][0] = 0;
+          sweep_address_bits[j][b][1] = 0;
+        end
+      end
+      count_flag_needed = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int o = 0; o < OUTPUTS; o++) begin
+          peak_length[p][o] = 0;
+        end
+        for (int b = 0; b < 8; b++) begin
+          aged_entry_bits[p][b][0] = 0;
+          aged_entry_bits[p][b][1] = 0;
+        end
+      end
+    endfunction
+
+    function longint clamped_key(longint deadline, longint now);
+      longint difference;
+      difference = (deadline - now) % 16384;
+      if (difference < 0) difference += 16384;
+      if (difference >= 8192) difference -= 16384;
+      if (difference < -AGE_LIMIT) difference = -AGE_LIMIT;
+      return difference;
+    endfunction
+
+    // choices that hold only because the head's aged flag was set. Without it a cell older than
+    // the 14-bit wrap reads as young. Counted by buffer entry, which the watermark hands out in
+    // order after a reset.
+    function void note_flag_needed(int port, int destination, int chosen, longint now);
+      longint unflagged_key;
+      longint key;
+      bit     decided;
+      int     q;
+      int     entry;
+      q = queue_index(port, destination, chosen);
+      if (head_unflagged[q] == head_deadline[q]) return;
+      unflagged_key = clamped_key(head_unflagged[q], now);
+      decided = 1'b0;
+      for (int c = 0; c < CLASSES; c++) begin
+        if (c == chosen || queues[queue_index(port, destination, c)].size() == 0) continue;
+        key = head_deadline[queue_index(port, destination, c)] - now;
+        if (key < -AGE_LIMIT) key = -AGE_LIMIT;
+        if (key < unflagged_key || (key == unflagged_key && c < chosen)) decided = 1'b1;
+      end
+      entry = queues[q][0].entry;
+      if (!decided || entry < 0) return;
+      count_flag_needed++;
+      for (int b = 0; b < 8; b++) begin
+        aged_entry_bits[port][b][(entry >> b) & 1]++;
+      end
+    endfunction
+
+    // choices that hold only because the deadline sweep moved the head's deadline forward
+    function void note_sweep_needed(int port, int destination, int chosen, longint now);
+      longint lowest_other;
+      longint key;
+      longint unswept;
+      int     address;
+      int     q;
+      q = queue_index(port, destination, chosen);
+      if (now - head_deadline[q] <= 8192) return;
+      lowest_other = 1 << 20;
+      for (int c = 0; c < CLASSES; c++) begin
+        if (c == chosen || queues[queue_index(port, destination, c)].size() == 0) continue;
+        key = head_deadline[queue_index(port, destination, c)] - now;
+        if (key < -AGE_LIMIT) key = -AGE_LIMIT;
+        if (key < lowest_other) lowest_other = key;
+      end
+      unswept = (head_deadline[q] - now) % 16384;
+      if (unswept < 0) unswept += 16384;
+      if (unswept >= 8192) unswept -= 16384;
+      if (unswept <= lowest_other) return;
+      count_sweep_needed++;
+      address = (port % 2) * 16 + destination;
+      for (int b = 0; b < 5; b++) begin
+        sweep_address_bits[port / 2][b][(address >> b) & 1]++;
+      end
     endfunction
 
     function int queue_index(int port, int destination, int class_index);
@@ -260,6 +348,17 @@ package pigfish_model_pkg;
         total += queues[queue_index(port, destination, c)].size();
       end
       return total;
+    endfunction
+
+    function int lowest_peak();
+      int lowest;
+      lowest = peak_length[0][0];
+      for (int p = 0; p < PORTS; p++) begin
+        for (int o = 0; o < OUTPUTS; o++) begin
+          if (peak_length[p][o] < lowest) lowest = peak_length[p][o];
+        end
+      end
+      return lowest;
     endfunction
 
     function int shortest_queue();
@@ -280,6 +379,7 @@ package pigfish_model_pkg;
     function void clear_state();
       for (int p = 0; p < PORTS; p++) begin
         in_use[p] = 0;
+        allocated[p] = 0;
         accepted_in_slot[p] = 1'b0;
         cell_in_slot[p] = 1'b0;
         match_output[p] = -1;
@@ -299,6 +399,7 @@ package pigfish_model_pkg;
       for (int q = 0; q < CLASS_QUEUES; q++) begin
         queues[q].delete();
         head_deadline[q] = 0;
+        head_unflagged[q] = 0;
       end
       for (int o = 0; o < OUTPUTS; o++) begin
         pointer[o] = 0;
@@ -389,6 +490,12 @@ package pigfish_model_pkg;
     endfunction
 
     // deadline of a new class head
+    // the deadline stored when only the 14-bit age is known
+    function longint head_without_flag(int port, int class_index, cell_t entry, longint now);
+      if ((now - entry.arrival) % 16384 >= AGE_LIMIT) return now - AGE_LIMIT;
+      return entry.arrival + longint'(offset[port][class_index]);
+    endfunction
+
     function longint head_load(int port, int class_index, cell_t entry, longint now);
       if (now - entry.arrival >= AGE_LIMIT) return now - AGE_LIMIT;
       return entry.arrival + longint'(offset[port][class_index]);
@@ -429,6 +536,8 @@ package pigfish_model_pkg;
         note($sformatf("model: match of port %0d output %0d finds its queue empty", port, destination));
         return;
       end
+      note_sweep_needed(port, destination, chosen, now);
+      note_flag_needed(port, destination, chosen, now);
       q = queue_index(port, destination, chosen);
       entry = queues[q].pop_front();
       if (now - entry.arrival > longest_wait) longest_wait = now - entry.arrival;
@@ -439,6 +548,7 @@ package pigfish_model_pkg;
         if (now - queues[q][0].arrival >= 8192) count_aged_behind_head++;
         if (now - queues[q][0].arrival >= 16384) count_aged_past_wrap++;
         head_deadline[q] = head_load(port, chosen, queues[q][0], now);
+        head_unflagged[q] = head_without_flag(port, chosen, queues[q][0], now);
       end
       grant_pending[port] = 1'b1;
       grant_data[port] = grant_word(entry);
@@ -448,7 +558,10 @@ package pigfish_model_pkg;
     function void enqueue(int port, cell_t entry, longint now);
       int q;
       q = queue_index(port, entry.destination, entry.class_index);
-      if (queues[q].size() == 0) head_deadline[q] = head_load(port, entry.class_index, entry, now);
+      if (queues[q].size() == 0) begin
+        head_deadline[q] = head_load(port, entry.class_index, entry, now);
+        head_unflagged[q] = head_without_flag(port, entry.class_index, entry, now);
+      end
       queues[q].push_back(entry);
     endfunction
 
@@ -474,6 +587,7 @@ package pigfish_model_pkg;
         winner_distance = 0;
         ties = 0;
         for (int i = 0; i < PORTS; i++) begin
+          if (length[i][destination] > peak_length[i][destination]) peak_length[i][destination] = length[i][destination];
           if (!unmatched[i]) continue;
           weight = weight_of(length[i][destination]);
           if (weight == 0) continue;
@@ -622,7 +736,9 @@ package pigfish_model_pkg;
           WORD_CELL: begin
             in_use[p]++;
             cell_in_slot[p] = 1'b1;
-            slot_cell[p] = '{handle: word[49:9], destination: int'(word[5:2]), class_index: class_index, arrival: slot};
+            slot_cell[p] = '{handle: word[49:9], destination: int'(word[5:2]), class_index: class_index, arrival: slot,
+                             entry: allocated[p] < BUFFER_ENTRIES ? allocated[p] : -1};
+            allocated[p]++;
             count_cells++;
           end
           WORD_OFFSET: begin

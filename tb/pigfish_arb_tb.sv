@@ -19,9 +19,12 @@ module pigfish_arb_tb;
   } control_change_t;
 
   localparam realtime PERIOD_TOLERANCE_NS = 0.0025;
+  localparam realtime SCAN_PERIOD_NS = 10.0;
+  localparam int      TEST_RELEASE_CYCLES = 16;
   localparam realtime NEVER_NS = 1.0e12;
   localparam int      ERROR_PRINT_LIMIT = 12;
   localparam int      ERROR_STOP_LIMIT = 40;
+  localparam int      FILL_SLOTS = 150;
 
   // dut ports
   logic [15:0]   req_valid = '0;
@@ -65,6 +68,8 @@ module pigfish_arb_tb;
   bit              verbose = 1'b0;
   longint          seed = 1;
   real             ref_period_ns = 6.4;
+  real             given_period_ns;
+  real             core_period_ns;
   longint unsigned random_state = 64'h9e37_79b9_7f4a_7c15;
 
   // bench state
@@ -74,6 +79,7 @@ module pigfish_arb_tb;
   longint          cycle = 0;
   bit              checking = 1'b0;
   bit              sampled = 1'b0;
+  int              reset_edges = 0;
   event            stepped;
 
   // samples taken at the falling edge
@@ -104,6 +110,10 @@ module pigfish_arb_tb;
   int              clock_changes = 0;
   int              fallbacks = 0;
 
+  // test mode
+  bit              scan_running = 1'b0;
+  longint          scan_edges_followed = 0;
+
   // reset bookkeeping
   int              resets_entered = 0;
   int              releases = 0;
@@ -124,10 +134,12 @@ module pigfish_arb_tb;
   int              class_limit = CLASSES;
 
   // two ports per entry keep one output busy with weights above a starving queue
-  bit              hog_on[2];
-  int              hog_port[2];
-  int              hog_output[2];
-  longint          hog_count[2];
+  localparam int   HOGS = 3;
+  localparam int   HOG_BUILD_SLOTS = 30;
+  bit              hog_on[HOGS];
+  int              hog_port[HOGS][2];
+  int              hog_output[HOGS];
+  longint          hog_count[HOGS];
 
   // workload measurement
   int              outstanding[PORTS][OUTPUTS];
@@ -177,6 +189,24 @@ module pigfish_arb_tb;
     end
   end
 
+  // scan clock, run by the test-mode run alone
+  initial begin
+    forever begin
+      #(SCAN_PERIOD_NS / 2.0);
+      if (scan_running) scan_clk = ~scan_clk;
+    end
+  end
+
+  // in test mode core_clk_out is scan_clk
+  always @(scan_clk) begin
+    if (test_mode === 1'b1) begin
+      #(0.1);
+      if (core_clk_out !== scan_clk) fail($sformatf("test mode: core_clk_out %b, scan_clk %b", core_clk_out, scan_clk));
+      else scan_edges_followed++;
+      if (error_count >= ERROR_STOP_LIMIT) finish_run();
+    end
+  end
+
   // sample outputs and drive inputs at the falling edge
   always @(negedge core_clk_out) begin
     logic [543:0] bus_word;
@@ -208,6 +238,7 @@ module pigfish_arb_tb;
     cycle_start_time = last_edge;
     track_period();
     if (sampled) process_cycle();
+    if (rst_n === 1'b0) reset_edges++;
     cycle++;
     ->stepped;
   end
@@ -241,6 +272,14 @@ module pigfish_arb_tb;
       lock_rise_time = now_time;
     end
     last_edge = now_time;
+  endfunction
+
+  // new core clock source under rst_n, its period learnt afresh
+  function automatic void restart_period_tracking();
+    stable_period = 0.0;
+    previous_period = 0.0;
+    equal_periods = 0;
+    deviation_open = 1'b0;
   endfunction
 
   function automatic void clock_changed(realtime period, realtime change_time, bit in_reset);
@@ -288,6 +327,16 @@ module pigfish_arb_tb;
     realtime upper;
     realtime base;
     release_time = cycle_start_time;
+    if (test_mode === 1'b1) begin
+      if (verbose) $display("INFO test mode: release %0.1f ns after rst_n rose", release_time - hard_reset_rise_time);
+      if (release_time < hard_reset_rise_time) fail("test mode: scheduling reset ended before rst_n rose");
+      if (release_time > hard_reset_rise_time + real'(TEST_RELEASE_CYCLES) * SCAN_PERIOD_NS) begin
+        fail($sformatf("test mode: scheduling reset ended %0.1f ns after rst_n rose, more than %0d cycles",
+                       release_time - hard_reset_rise_time, TEST_RELEASE_CYCLES));
+      end
+      if (rst_n !== 1'b1) fail("scheduling reset ended while rst_n is low");
+      return;
+    end
     lower = lock_rise_time;
     if (hard_reset_rise_time > lower) lower = hard_reset_rise_time;
     base = lower;
@@ -350,8 +399,9 @@ module pigfish_arb_tb;
     real         phase;
     bit          optional;
 
+    // outputs are defined from the fourth rising edge with rst_n low, whatever the flops held before
     if (!checking) begin
-      if (sample_flush !== '1) return;
+      if (reset_edges < 4 || sample_flush !== '1) return;
       checking = 1'b1;
     end
 
@@ -658,10 +708,11 @@ module pigfish_arb_tb;
     $display("INFO %s: %0d cycles, %0d cells, %0d grants, %0d matches, %0d discarded, %0d offsets, %0d settings, %0d resets, %0d clock changes",
              test_name, cycle, model.count_cells, model.count_grants, model.count_matches, model.count_discards,
              model.count_offsets, model.count_settings, resets_entered, clock_changes);
-    $display("INFO cases: %0d latency pairs, %0d visit 15 then 0, %0d overdue wins, %0d overdue ties, %0d starved across the wrap, %0d aged behind a head, longest wait %0d slots, %0d full-buffer cycles, %0d settings lost, %0d open",
+    $display("INFO cases: %0d latency pairs, %0d visit 15 then 0, %0d overdue wins, %0d overdue ties, %0d starved across the wrap, %0d aged behind a head, longest wait %0d slots, %0d full-buffer cycles, %0d settings lost, %0d open, %0d sweep-decided choices, %0d aged-flag choices",
              model.count_latency_pair, model.count_back_to_back, model.count_overdue_wins, model.count_overdue_ties,
              model.count_starved_wrap, model.count_aged_behind_head, model.longest_wait, model.count_full_cycles,
-             model.count_settings_lost, model.count_settings_open);
+             model.count_settings_lost, model.count_settings_open, model.count_sweep_needed,
+             model.count_flag_needed);
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -678,21 +729,22 @@ module pigfish_arb_tb;
   task automatic hog_process();
     forever begin
       wait_slot_start();
-      for (int h = 0; h < 2; h++) begin
+      for (int h = 0; h < HOGS; h++) begin
         if (!hog_on[h]) continue;
-        if (hog_count[h] < 14 || hog_count[h] % 2 == 0) begin
-          send(hog_port[h], cell_word(hog_output[h], random_below(2), random_handle()), cycle + random_below(SLOT_CYCLES));
+        if (hog_count[h] < HOG_BUILD_SLOTS || hog_count[h] % 2 == 0) begin
+          send(hog_port[h][0], cell_word(hog_output[h], random_below(2), random_handle()), cycle + random_below(SLOT_CYCLES));
         end
-        if (hog_count[h] < 14 || hog_count[h] % 2 == 1) begin
-          send(hog_port[h] + 1, cell_word(hog_output[h], random_below(2), random_handle()), cycle + random_below(SLOT_CYCLES));
+        if (hog_count[h] < HOG_BUILD_SLOTS || hog_count[h] % 2 == 1) begin
+          send(hog_port[h][1], cell_word(hog_output[h], random_below(2), random_handle()), cycle + random_below(SLOT_CYCLES));
         end
         hog_count[h]++;
       end
     end
   endtask
 
-  function automatic void hog_start(int index, int first_port, int destination);
-    hog_port[index] = first_port;
+  function automatic void hog_start(int index, int first_port, int second_port, int destination);
+    hog_port[index][0] = first_port;
+    hog_port[index][1] = second_port;
     hog_output[index] = destination;
     hog_count[index] = 0;
     hog_on[index] = 1'b1;
@@ -780,9 +832,30 @@ module pigfish_arb_tb;
       traffic(80, '1, '1, 10, 6);
     end
     wait_slots(100);
+
+    // every port on one output at a time, so that each VOQ length passes 128, then a loss of
+    // lock clears the queues
+    for (int o = 0; o < OUTPUTS; o++) begin
+      traffic(0);
+      clear_offers('1);
+      for (int s = 0; s < FILL_SLOTS; s++) begin
+        wait_slot_start();
+        for (int p = 0; p < PORTS; p++) begin
+          if (port_queue[p].size() == 0) send(p, cell_word(o, random_below(CLASSES), random_handle()), cycle + random_below(4));
+        end
+      end
+      reset_with_offers(1'b0, 0.0, 0.1 + 0.05 * real'(o));
+    end
+    traffic(80, '1, '1, 10, 6);
+    wait_slots(40);
+    require(model.lowest_peak() >= 128, $sformatf("every VOQ at 128 cells or more in a matching (lowest %0d)", model.lowest_peak()));
   endtask
 
   task automatic test_rst_n();
+    int          target_k;
+    longint      drop_cycle;
+    int          entries;
+    logic [15:0] landed = '0;
     traffic(80, '1, '1, 10, 6);
     wait_slots(100);
 
@@ -806,6 +879,30 @@ module pigfish_arb_tb;
     reset_with_offers(1'b1, 2.3, 2000.0);
     traffic(80, '1, '1, 10, 6);
     wait_slots(80);
+
+    // rst_n under full load, with req_flush rising in each cycle of the slot in turn. Some of
+    // these resets meet grants held for release, which must not leave afterwards.
+    traffic(100, '1, '1, 0, 0);
+    for (int i = 0; i < SLOT_CYCLES; i++) begin
+      target_k = (i * 7 + 3) % SLOT_CYCLES;
+      wait_slots(8 + random_below(4));
+      while (model.k_of(cycle) != (target_k + SLOT_CYCLES - 4) % SLOT_CYCLES) @(stepped);
+      drop_cycle = cycle;
+      entries = resets_entered;
+      fork
+        pulse_rst_n(0.3 * stable_period, 20.0 + real'(random_below(40)));
+      join_none
+      while (resets_entered == entries) @(stepped);
+      if (reset_entry_cycle != drop_cycle + 4) begin
+        fail($sformatf("req_flush rose %0d cycles after the cycle in which rst_n fell, expected at the fourth rising edge",
+                       reset_entry_cycle - drop_cycle));
+      end
+      landed[model.k_of(reset_entry_cycle)] = 1'b1;
+      wait_release();
+    end
+    traffic(0);
+    wait_slots(20);
+    require(landed == '1, $sformatf("rst_n reset landing in every cycle of the slot (%04h)", landed));
     require(clock_changes >= 2, "settings change and return by rst_n");
   endtask
 
@@ -844,6 +941,12 @@ module pigfish_arb_tb;
     send(5, settings_word(84, 16) | (64'd1 << 4), cycle + 5);
     send(6, settings_word(84, 16) | (64'd1 << 40), cycle + 6);
     send(7, settings_word(0, 0), cycle + 7);
+
+    // valid settings words of type 1 and 2 on every port
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, settings_word(84, 16) ^ 64'd1, cycle + SLOT_CYCLES + p);
+      send(p, settings_word(84, 16) ^ 64'd2, cycle + 2 * SLOT_CYCLES + p);
+    end
     wait_slots(40);
     if (resets_entered != resets) fail("a rejected settings word started a reset");
     traffic(70, 16'hffff, '1, 8, 10);
@@ -858,6 +961,20 @@ module pigfish_arb_tb;
     wait_slots(30);
     change_settings(8, 85, 16);
     wait_slots(30);
+
+    // lock returns within the 32 reference cycles in which it is ignored. The reset must
+    // still last 96 reference cycles from the load.
+    quadrant_pll_pkg::lock_time_ns = 20.0;
+    change_settings(5, 82, 16);
+    wait_slots(20);
+    quadrant_pll_pkg::lock_time_ns = 60.0;
+    change_settings(10, 85, 16);
+    wait_slots(20);
+    quadrant_pll_pkg::lock_fall_delay_ns = 10.0;
+    quadrant_pll_pkg::lock_time_ns = 30.0;
+    change_settings(13, 83, 16);
+    wait_slots(20);
+    quadrant_pll_pkg::lock_time_ns = 300.0;
     quadrant_pll_pkg::lock_fall_delay_ns = 40.0;
 
     // no lock: back to 85/16 after 4096 reference cycles, without rst_n
@@ -1050,6 +1167,7 @@ module pigfish_arb_tb;
   task automatic test_deadline();
     longint now;
     logic [15:0] background;
+    int          swept_output[PORTS] = '{3, 12, 3, 12, 3, 12, 12, 3, 3, 12, 3, 12, 3, 12, 3, 12};
     background = 16'hff00;
     traffic(0);
 
@@ -1067,22 +1185,43 @@ module pigfish_arb_tb;
     end
     wait_idle_ports('1);
     class_limit = 2;
-    traffic(25, background, 16'hfff5, 3, 3);
+    traffic(25, background, 16'heff5, 3, 3);
 
     fork
       hog_process();
     join_none
 
-    // output 3: ports 6 and 7 hold it, port 2 starves from slot 30
-    hog_start(0, 6, 3);
+    // ports 3 and 6 hold output 3, ports 2 and 7 hold output 12
+    hog_start(0, 3, 6, 3);
+    hog_start(2, 2, 7, 12);
+
+    // pairs of cells on ports 0 and 1, in classes 6 and 7, that wait past the 14-bit wrap
+    // behind their heads in buffer entries 42 and 213, which differ in every bit
+    for (int p = 0; p < 2; p++) begin
+      for (int n = 0; n < 214; n++) begin
+        if (n == 41 || n == 42) send(p, cell_word(swept_output[p], 6, random_handle()), cycle);
+        else if (n == 212 || n == 213) send(p, cell_word(swept_output[p], 7, random_handle()), cycle);
+        else send(p, cell_word(9 + p, random_below(2), random_handle()), cycle);
+      end
+    end
+
+    // port 2 starves on output 3 from slot 30
     wait_until_slot(30);
     send(2, cell_word(3, 3, random_handle()), cycle);
     wait_slot_start();
     send(2, cell_word(3, 3, random_handle()), cycle);
 
+    // one starving head per port, on output 3 or 12, so that the two VOQs of each partition
+    // differ in every address bit
+    for (int p = 0; p < PORTS; p++) begin
+      wait_until_slot(1000 + 150 * p);
+      send(p, offset_word(4, 0), cycle);
+      send(p, cell_word(swept_output[p], 4, random_handle()), cycle);
+    end
+
     // output 1: ports 4 and 5 hold it, port 0 starves from slot 7600
     wait_until_slot(7570);
-    hog_start(1, 4, 1);
+    hog_start(1, 4, 5, 1);
     wait_until_slot(7600);
     send(0, cell_word(1, 3, random_handle()), cycle);
     wait_slot_start();
@@ -1092,15 +1231,23 @@ module pigfish_arb_tb;
     wait_until_slot(12000);
     send(0, cell_word(1, 0, random_handle()), cycle);
     send(2, cell_word(3, 0, random_handle()), cycle);
+
+    // fresh heads beside the starving ones. An unswept old deadline would read as a future
+    // one, and a head without its aged flag as a young one, and both would lose to them.
     wait_until_slot(16300);
     send(2, cell_word(3, 1, random_handle()), cycle);
+    for (int p = 0; p < PORTS; p++) begin
+      send(p, offset_word(2, 0), cycle);
+      send(p, cell_word(swept_output[p], 2, random_handle()), cycle);
+    end
     wait_until_slot(16660);
     send(0, cell_word(1, 5, random_handle()), cycle);
     wait_slot_start();
     send(0, cell_word(1, 0, random_handle()), cycle);
     wait_until_slot(16665);
-    hog_on[0] = 1'b0;
-    hog_on[1] = 1'b0;
+    for (int h = 0; h < HOGS; h++) begin
+      hog_on[h] = 1'b0;
+    end
     wait_until_slot(16720);
     traffic(0);
     wait_slots(30);
@@ -1110,8 +1257,67 @@ module pigfish_arb_tb;
     require(model.count_near_max_beaten >= 1, "overdue head against a near-maximum offset");
     require(model.count_overdue_wins >= 2, "overdue head");
     require(model.count_overdue_ties >= 2, "two overdue heads, lower class first");
+    for (int j = 0; j < 8; j++) begin
+      for (int b = 0; b < 5; b++) begin
+        require(model.sweep_address_bits[j][b][0] > 0 && model.sweep_address_bits[j][b][1] > 0,
+                $sformatf("partition %0d: sweep-decided choice with VOQ address bit %0d clear and set", j, b));
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      for (int b = 0; b < 8; b++) begin
+        require(model.aged_entry_bits[p][b][0] > 0 && model.aged_entry_bits[p][b][1] > 0,
+                $sformatf("port %0d: aged-flag choice with buffer entry bit %0d clear and set", p, b));
+      end
+    end
   endtask
 
+
+  // test mode from power-up, where the scheduling reset follows rst_n alone and lock is ignored
+  task automatic test_testmode();
+    int     resets;
+    longint grants;
+    traffic(80, '1, '1, 10, 6);
+    wait_slots(60);
+
+    // lock falls and stays low
+    resets = resets_entered;
+    quadrant_pll_pkg::never_relock = 1'b1;
+    quadrant_pll_pkg::lock_drop_count++;
+    wait_slots(40);
+    quadrant_pll_pkg::never_relock = 1'b0;
+    @(posedge ref_clk);
+    lock_rise_time = $realtime + quadrant_pll_pkg::lock_time_ns;
+    wait_slots(20);
+    if (resets_entered != resets) fail("test mode: a loss of lock reset the scheduling logic");
+
+    // rst_n alone, with every port offering a cell while it lasts
+    reset_with_offers(1'b1, 2.0, 45.0);
+    traffic(80, '1, '1, 10, 6);
+    wait_slots(60);
+    grants = model.count_grants;
+
+    // back to the PLL clock while rst_n is low
+    traffic(0);
+    clear_offers('1);
+    wait_slot_start();
+    fork
+      pulse_rst_n(2.5, 100.0);
+    join_none
+
+    // switch once req_flush is high, away from a scan_clk edge
+    #(52.5);
+    test_mode = 1'b0;
+    restart_period_tracking();
+    wait_release();
+    if (!same_period(stable_period, settings_period_ns(DEFAULT_SETTINGS))) fail("core clock not at 85/16 after test mode");
+    traffic(80, '1, '1, 10, 6);
+    wait_slots(60);
+    traffic(0);
+    wait_slots(10);
+    require(scan_edges_followed > 2000, "core_clk_out following scan_clk");
+    require(grants > 500, "grants in test mode");
+    require(model.count_grants > grants + 500, "grants after test mode");
+  endtask
 
   // watchdog
   real watchdog_ns = 400000.0;
@@ -1133,7 +1339,11 @@ module pigfish_arb_tb;
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("period_ns=%f", ref_period_ns));
+    // a partition run gives the core clock period, which the PLL model makes from the 6.4 ns reference
+    if ($value$plusargs("period_ns=%f", given_period_ns)) begin
+      core_period_ns = settings_period_ns(DEFAULT_SETTINGS);
+      if (given_period_ns < 0.99 * core_period_ns || given_period_ns > 1.01 * core_period_ns) ref_period_ns = given_period_ns;
+    end
     random_state = random_state ^ (64'(seed) * 64'h2545_f491_4f6c_dd1d);
     if (random_state == 0) random_state = 1;
     model = new();
@@ -1142,7 +1352,7 @@ module pigfish_arb_tb;
         outstanding[p][o] = 0;
       end
     end
-    for (int h = 0; h < 2; h++) begin
+    for (int h = 0; h < HOGS; h++) begin
       hog_on[h] = 1'b0;
       hog_count[h] = 0;
     end
@@ -1151,6 +1361,8 @@ module pigfish_arb_tb;
       "deadline": watchdog_ns = 400000.0;
       "crossing": watchdog_ns = 150000.0;
       "settings": watchdog_ns = 90000.0;
+      "testmode": watchdog_ns = 120000.0;
+      "lockdrop": watchdog_ns = 150000.0;
       default: watchdog_ns = 60000.0;
     endcase
     fork
@@ -1163,6 +1375,11 @@ module pigfish_arb_tb;
     quadrant_pll_pkg::lock_time_ns = 400.0;
     quadrant_pll_pkg::lock_fall_delay_ns = 40.0;
     quadrant_pll_pkg::never_relock = 1'b0;
+
+    if (test_name == "testmode") begin
+      test_mode = 1'b1;
+      scan_running = 1'b1;
+    end
 
     // power-up
     #(1.0);
@@ -1188,6 +1405,7 @@ module pigfish_arb_tb;
       "latency": test_latency();
       "interlock": test_interlock();
       "deadline": test_deadline();
+      "testmode": test_testmode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
