@@ -56,22 +56,27 @@ set test_outputs [get_ports {scan_out*}]
 
 set outside [at_mean_arrival $clock]
 
+# the top clocks its spine registers up to 50 ps apart from a partition's, so every pin
+# allows that much outside on the hold side
+set hold_outside -50
+
 if {$mode eq "shift"} {
-  # shift: every port 3 ns outside of the 10 ns test clock
-  set_input_delay {*}$outside -max 3000 [concat $request_inputs $spine_inputs $test_inputs]
-  set_input_delay {*}$outside -min 0 [concat $request_inputs $spine_inputs $test_inputs]
-  set_output_delay {*}$outside -max 3000 [concat $port_outputs $spine_outputs $test_outputs]
-  set_output_delay {*}$outside -min 0 [concat $port_outputs $spine_outputs $test_outputs]
+  # shift: 3 ns at the block port and 400 ps for the top's wires and buffers
+  set_input_delay {*}$outside -max 3400 [concat $request_inputs $spine_inputs $test_inputs]
+  set_input_delay {*}$outside -min $hold_outside [concat $request_inputs $spine_inputs $test_inputs]
+  set_output_delay {*}$outside -max 3400 [concat $port_outputs $spine_outputs $test_outputs]
+  set_output_delay {*}$outside -min $hold_outside [concat $port_outputs $spine_outputs $test_outputs]
 } else {
-  # request and grant ports: 600 ps at the block port and 40 ps for the top's wire and buffer
-  set_input_delay {*}$outside -max 640 $request_inputs
-  set_input_delay {*}$outside -min 0 $request_inputs
-  set_output_delay {*}$outside -max 640 $port_outputs
-  set_output_delay {*}$outside -min 0 $port_outputs
+  # request, grant and scan pins: 600 ps at the block port and 100 ps for the top's port buffer,
+  # hold buffers and wire
+  set_input_delay {*}$outside -max 700 [concat $request_inputs $test_inputs]
+  set_input_delay {*}$outside -min $hold_outside [concat $request_inputs $test_inputs]
+  set_output_delay {*}$outside -max 700 [concat $port_outputs $test_outputs]
+  set_output_delay {*}$outside -min $hold_outside [concat $port_outputs $test_outputs]
 
   # spine interface: flops in the spine, up to 200 um of buffered wire away
-  set_input_delay {*}$outside -max 540 [concat $spine_inputs $test_inputs]
-  set_input_delay {*}$outside -min 0 [concat $spine_inputs $test_inputs]
-  set_output_delay {*}$outside -max 540 [concat $spine_outputs $test_outputs]
-  set_output_delay {*}$outside -min 0 [concat $spine_outputs $test_outputs]
+  set_input_delay {*}$outside -max 540 $spine_inputs
+  set_input_delay {*}$outside -min $hold_outside $spine_inputs
+  set_output_delay {*}$outside -max 540 $spine_outputs
+  set_output_delay {*}$outside -min $hold_outside $spine_outputs
 }

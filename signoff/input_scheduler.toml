@@ -34,19 +34,27 @@ sdc = ["constraints/input_scheduler.sdc"]
 
 # port budgets of the partition, derived from the top's in the specification
 
-# request and grant pins: 600 ps at the block port and 40 ps of top-level wire and buffer
+# request, grant and scan pins: 600 ps at the block port and 100 ps of top-level buffer and wire
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-input_ns = [0.0, 0.64]
-output_ns = [0.0, 0.64]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "grant_*"
 modes = ["func"]
-output_ns = [0.0, 0.64]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
@@ -59,12 +67,12 @@ output_ns = [0.0, 0.54]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# every pin during scan shift
+# every pin during scan shift: 3 ns at the block port and 400 ps in the top
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
