@@ -3,6 +3,10 @@ module cell_clock_buffer (
   output logic clk_out
 );
 
-  assign clk_out = clk_in;
+  (* dont_touch = "true" *)
+  BUFx12f_ASAP7_75t_R u_buffer (
+    .A (clk_in),
+    .Y (clk_out)
+  );
 
 endmodule
