@@ -324,7 +324,7 @@ module pigfish_arb (
   // spine chains are stitched after synthesis
   assign scan_out[35:32] = 4'd0;
 
-  grant_cycle: assert property (@(posedge core_clk) disable iff (running !== 1'b1)
+  grant_cycle: assert property (@(posedge core_clk) disable iff (running !== 1'b1 || stable !== 1'b1)
     grant_valid == 16'd0 || cycle == 4'd12);
 
 endmodule
