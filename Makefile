@@ -20,6 +20,10 @@ export LIB_TYPICAL := $(call cell_libs,TT)
 MACROS := fakeram_256x64 fakeram7_256x32 fakeregfile_32x46
 export MACRO_LEFS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 export MACRO_LIBS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+# the memories have one typical view, which serves every corner
+export MACRO_LIBS_SLOW := $(MACRO_LIBS)
+export MACRO_LIBS_TYPICAL := $(MACRO_LIBS)
+export MACRO_LIBS_FAST := $(MACRO_LIBS)
 export SC_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt:%VT=%)_220121a.gds)
 
 # the small x1p and xp cells crowd pins; the Q flop has no scan twin; clock gates only where the rtl puts them
@@ -31,6 +35,52 @@ all: input_scheduler-place
 
 include flow/partition/partition.mk
 -include flow/top/top.mk
+
+# constraints of each mode as the timer holds them on the final partition
+$(BUILD)/input_scheduler/views/input_scheduler_%.sdc: $(BUILD)/input_scheduler/10_final.odb flow/common/write_sdc.tcl
+	export IN_DB=$< SPEF=$(BUILD)/input_scheduler/final.spef OUT=$(BUILD)/input_scheduler/sdc SDC_MODE=$* SDC_OUT=$@; \
+	  $(call stage,flow/common/write_sdc.tcl,$(BUILD)/input_scheduler/logs/sdc_$*.log)
+
+# hand-off views of both levels, with the PLL's: GDS, abstract, timing views, netlist, parasitics and constraints.
+# The kit has one set of extraction rules, so the slow and fast parasitics are the same file.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_PARTITION := $(foreach f,final.gds final.v final.spef views/input_scheduler.lef \
+  $(foreach c,ss tt ff,views/input_scheduler_$(c).lib) $(foreach m,func shift,views/input_scheduler_$(m).sdc),$(BUILD)/input_scheduler/$(f))
+.PHONY: handoff
+handoff: input_scheduler-finish input_scheduler-views $(HANDOFF_PARTITION)
+	$(MAKE) top-finish
+	rm -rf $(HANDOFF)
+	for level in input_scheduler pigfish_arb; do \
+	  folder=$(BUILD)/$$level; mkdir -p $(HANDOFF)/$$level; \
+	  cp $$folder/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $$folder/final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $$folder/views/$$level.lef $$folder/views/$$level*.lib $$folder/views/$$level*.sdc $(HANDOFF)/$$level/; \
+	  for corner in slow fast; do cp $$folder/final.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; done; \
+	done
+	mkdir -p $(HANDOFF)/quadrant_pll
+	cp views/quadrant_pll.lef views/quadrant_pll_*.lib $(HANDOFF)/quadrant_pll/
+	find $(HANDOFF) -type f | sort
+
+# every level rebuilt from nothing to GDS, partition first, then the sign-off command at both levels and the
+# project's own checks; a build that fails stops it, a check that fails is counted and the rest still run
+SIGNOFF_LOG := $(BUILD)/signoff-all
+.PHONY: signoff
+signoff:
+	$(MAKE) input_scheduler-clean top-clean
+	$(MAKE) handoff
+	mkdir -p $(SIGNOFF_LOG)
+	failed=""; \
+	check() { name=$$1; shift; echo "== $$name"; if "$$@" > $(SIGNOFF_LOG)/$$name.log 2>&1; then echo "ok $$name"; \
+	  else failed="$$failed $$name"; echo "FAILED $$name"; tail -5 $(SIGNOFF_LOG)/$$name.log; fi; }; \
+	check power-sources $(MAKE) top-power-check; \
+	check signoff-input_scheduler signoff run signoff/input_scheduler.toml; \
+	check signoff-pigfish_arb signoff run signoff/pigfish_arb.toml; \
+	check four-state bash tests/four_state/run.sh; \
+	check scan-shift-input_scheduler bash tests/scan_shift/run.sh $(BUILD)/input_scheduler/final.def input_scheduler; \
+	check scan-shift-pigfish_arb bash tests/scan_shift/run.sh $(BUILD)/pigfish_arb/final.def pigfish_arb; \
+	if [ -f tests/flat_timing/run.sh ]; then check flat-timing bash tests/flat_timing/run.sh; fi; \
+	if [ -f tests/targets/check.py ]; then check targets python3 tests/targets/check.py; fi; \
+	echo "failed:$${failed:- none}"; [ -z "$$failed" ]
 
 # pictures of a stage's DEF: make picture DEF=... PNG=...
 picture:

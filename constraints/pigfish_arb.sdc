@@ -1,5 +1,5 @@
-# times in ps, loads in fF
-set mode func
+# times in ps, loads in fF; sign-off names the mode, and the layout flow runs in a mode of its own
+set mode flow
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -24,20 +24,18 @@ if {$mode eq "func"} {
     # clock mux selects the PLL, clock gates run on their enables
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
-    # the test clock is held low outside test; without this the synthesized mux leaves a gating check
-    # between it and the core clock
-    set_case_analysis 0 [get_ports scan_clk]
-} else {
+} elseif {$mode eq "shift"} {
     # clock mux selects scan_clk, every scan flop shifts
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports scan_en]
+} else {
+    # the layout flow keeps the functional clock and leaves scan_en free, so that the slew and load of its
+    # buffer tree are seen and repaired; a constant net is not
+    set_case_analysis 0 [get_ports test_mode]
 }
 
-# reference clock
-create_clock -name ref_clk -period $ref_period [get_ports ref_clk]
-
-# core clock, from the PLL in func and from the test pin in shift
-if {$mode eq "func"} {
+# core clock, from the PLL in func and flow and from the test pin in shift
+if {$mode ne "shift"} {
     # the PLL output is the root of the core tree; the black box has no arc from ref_clk
     create_clock -name core_clk -period $core_period [get_pins u_pll/clk_out]
     set core_clock core_clk
@@ -47,6 +45,9 @@ if {$mode eq "func"} {
     set core_clock scan_clk
     set forward_source [get_ports scan_clk]
 }
+
+# reference clock
+create_clock -name ref_clk -period $ref_period [get_ports ref_clk]
 set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
 set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
@@ -62,7 +63,7 @@ set_timing_derate -late 1.05
 # port budgets against the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $core_clock]
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
     set_input_delay {*}$outside -max 600 [concat $request_inputs $scan_inputs]
     set_input_delay {*}$outside -min 0 [concat $request_inputs $scan_inputs]
     set_output_delay {*}$outside -max 600 [concat $port_outputs $scan_outputs]
@@ -78,6 +79,15 @@ if {$mode eq "func"} {
     set_input_delay {*}$outside -min 0 $shift_inputs
     set_output_delay {*}$outside -max 3000 $shift_outputs
     set_output_delay {*}$outside -min 0 $shift_outputs
+}
+
+# scan enable in the layout flow
+if {$mode eq "flow"} {
+    set_input_delay {*}$outside 0 [get_ports scan_en]
+    # scan_en only changes in test, where a shift cycle lasts 10 ns, and sign-off holds it constant in both
+    # modes; the flow gives it eight core cycles and no hold check, and repairs its tree for slew and load
+    set_multicycle_path -setup 8 -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
 }
 
 # asynchronous inputs

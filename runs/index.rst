@@ -49,3 +49,43 @@ and the fix.
      - 0
      - 268.76 x 334.80
      - :doc:`t1_top_bus_stations`
+   * - T3
+     - pigfish_arb
+     - global route, trial on T2's tree
+     - +26.4
+     - 0
+     - +12.0
+     - 4 edges
+     - not run
+     - 268.76 x 334.80
+     - :doc:`t3_top_clock_cells_crosstalk`
+   * - T4
+     - pigfish_arb
+     - global route
+     - +92.0
+     - 0
+     - +10.1
+     - 6 edges
+     - not run
+     - 268.76 x 334.80
+     - :doc:`t4_top_clock_tree`
+   * - T5
+     - pigfish_arb
+     - finish; sign-off electrical failed
+     - +117.9
+     - 0
+     - +6.5
+     - not read
+     - 0
+     - 268.76 x 334.80
+     - :doc:`t5_top_scan_hold`
+   * - T6
+     - pigfish_arb
+     - finish, GDS, views
+     - +50.5 (sign-off +66.2)
+     - 0
+     - +8.8 (sign-off +3.7)
+     - 14 edges
+     - 0
+     - 268.76 x 334.80
+     - :doc:`t6_top_routed_eco`

@@ -13,13 +13,18 @@ estimate_parasitics -placement
 set ::env(CLOCK_TREE_BUILT) 1
 read_constraints
 
+# a level may adjust its tree before repair
+if {[info exists ::env(POST_TREE_SCRIPT)] && $::env(POST_TREE_SCRIPT) ne ""} {
+  source $::env(POST_TREE_SCRIPT)
+}
+
 # setup first, then hold at both corners with a margin for the top's flat timing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_repair_options]
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-report_clock_skew -digits 1 > $::env(REPORTS)/7_cts.skew.txt
+report_clock_skew -digits 1 > $::env(REPORTS)/[file tail $::env(OUT)].skew.txt
 report_stage
 write_stage

@@ -5,12 +5,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-global_route -congestion_report_file $::env(REPORTS)/9_droute.congestion.rpt
+global_route -congestion_report_file $::env(REPORTS)/[file tail $::env(OUT)].congestion.rpt
 estimate_parasitics -global_routing
 read_constraints
 set layers [split $::env(SIGNAL_LAYERS) -]
 detailed_route -bottom_routing_layer [lindex $layers 0] -top_routing_layer [lindex $layers 1] \
-  -output_drc $::env(REPORTS)/9_droute.drc.rpt -verbose 1
+  -output_drc $::env(REPORTS)/[file tail $::env(OUT)].drc.rpt -verbose 1
 
 # repair on extracted wires; a hook may give the router's own command for it
 if {[info exists ::env(ROUTED_REPAIR_HOOK)] && $::env(ROUTED_REPAIR_HOOK) ne ""} {
@@ -18,10 +18,10 @@ if {[info exists ::env(ROUTED_REPAIR_HOOK)] && $::env(ROUTED_REPAIR_HOOK) ne ""}
 }
 
 # no violation may stay from the router
-set report [open $::env(REPORTS)/9_droute.drc.rpt]
+set report [open $::env(REPORTS)/[file tail $::env(OUT)].drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $report]]
 close $report
 if {$violations} {
-  error "$violations routing violations, see $::env(REPORTS)/9_droute.drc.rpt"
+  error "$violations routing violations, see $::env(REPORTS)/[file tail $::env(OUT)].drc.rpt"
 }
 write_stage

@@ -17,4 +17,4 @@ read_spef $final.spef
 read_constraints
 read_spef $final.spef
 report_stage
-report_power -corner slow > $::env(REPORTS)/10_final.power.txt
+report_power -corner slow > $::env(REPORTS)/[file tail $::env(OUT)].power.txt

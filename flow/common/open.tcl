@@ -1,9 +1,9 @@
-# libraries: slow corner for setup, fast for hold; the memories have one typical view for both
+# libraries: slow corner for setup, fast for hold, each with its own macro views
 define_corners slow fast
-foreach lib [concat $::env(LIB_SLOW) $::env(MACRO_LIBS)] {
+foreach lib [concat $::env(LIB_SLOW) $::env(MACRO_LIBS_SLOW)] {
   read_liberty -corner slow $lib
 }
-foreach lib [concat $::env(LIB_FAST) $::env(MACRO_LIBS)] {
+foreach lib [concat $::env(LIB_FAST) $::env(MACRO_LIBS_FAST)] {
   read_liberty -corner fast $lib
 }
 
@@ -17,6 +17,11 @@ if {[string match *.odb $::env(IN_DB)]} {
   }
   read_verilog $::env(IN_DB)
   link_design $::env(DESIGN)
+}
+
+# settings of the router's own that a level asks for, kept in the database
+if {[info exists ::env(SESSION_HOOK)] && $::env(SESSION_HOOK) ne ""} {
+  source $::env(SESSION_HOOK)
 }
 
 # constraints; behind the tree the port budgets count from the registers' mean clock arrival, which is only
@@ -39,6 +44,11 @@ if {[llength [[ord::get_db_block] getTrackGrids]]} {
 }
 
 file mkdir $::env(REPORTS)
+
+# options of the router's own for hold repair, which a level may give
+proc hold_repair_options {} {
+  expr {[info exists ::env(HOLD_REPAIR_ARGS)] ? $::env(HOLD_REPAIR_ARGS) : {}}
+}
 
 proc write_stage {} {
   write_db $::env(OUT).odb

@@ -53,6 +53,7 @@ foreach inst [$block getInsts] {
   }
 }
 set count $::env(SCAN_CHAINS)
+set first_port [expr {[info exists ::env(SCAN_FIRST_PORT)] ? $::env(SCAN_FIRST_PORT) : 0}]
 set total [llength $flops]
 set flops [lsort -integer -index 2 $flops]
 set strip [ord::microns_to_dbu 5.4]
@@ -80,24 +81,25 @@ for {set chain 0} {$chain < $count} {incr chain} {
 
   # scan_in, then each QN into the next SI; a chain of odd length gets an inverter before scan_out,
   # since every stage of the kit's scan flop inverts
-  set net [port_net scan_in\[$chain\]]
+  set port [expr {$first_port + $chain}]
+  set net [port_net scan_in\[$port\]]
   set position 0
   foreach entry $order {
     set inst [lindex $entry 0]
     [$inst findITerm SI] connect $net
-    puts $log "$chain\t$position\t[$inst getName]\t[expr {($position + 1) % 2}]"
+    puts $log "$port\t$position\t[$inst getName]\t[expr {($position + 1) % 2}]"
     set net [output_net $inst QN]
     incr position
   }
-  set out [port_net scan_out\[$chain\]]
+  set out [port_net scan_out\[$port\]]
   remove_constant_driver $out
   set master [expr {[llength $order] % 2 ? "INVx2_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
-  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] scan_out_driver_$chain]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] scan_out_driver_$port]
   [$driver findITerm A] connect $net
   [$driver findITerm Y] connect $out
   $driver setLocation {*}[[lindex $order end 0] getLocation]
   $driver setPlacementStatus PLACED
-  puts "scan chain $chain: [llength $order] flops"
+  puts "scan chain $port: [llength $order] flops"
 }
 close $log
 global_connect

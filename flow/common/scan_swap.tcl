@@ -11,6 +11,14 @@ proc find_master {name} {
   return NULL
 }
 
+# where a scan clock is named, the flops of other clocks keep their plain cells
+set domain {}
+if {[info exists ::env(SCAN_CLOCK)] && $::env(SCAN_CLOCK) ne ""} {
+  foreach cell [all_registers -clock $::env(SCAN_CLOCK) -cells] {
+    dict set domain [[sta::sta_to_db_inst $cell] getName] 1
+  }
+}
+
 # each plain rising-edge flop becomes its scan twin under the same name, so register names stay those of the rtl;
 # the twin has two more pins, which swapMaster refuses, so the instance is made anew
 set enable [[$block findBTerm scan_en] getNet]
@@ -18,7 +26,8 @@ set swapped 0
 set unswapped {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+  set other_clock [expr {[dict size $domain] && ![dict exists $domain [$inst getName]]}]
+  if {$other_clock || ![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
     if {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
       lappend unswapped "[$inst getName] [$master getName]"
     }

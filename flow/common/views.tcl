@@ -1,7 +1,8 @@
 # one corner per session: with several loaded, every view gets the slow clock-to-output
 set corner $::env(VIEW_CORNER)
-set libraries [dict create ss LIB_SLOW tt LIB_TYPICAL ff LIB_FAST]
-foreach lib [concat $::env([dict get $libraries $corner]) $::env(MACRO_LIBS)] {
+set libraries [dict create ss {LIB_SLOW MACRO_LIBS_SLOW} tt {LIB_TYPICAL MACRO_LIBS_TYPICAL} ff {LIB_FAST MACRO_LIBS_FAST}]
+lassign [dict get $libraries $corner] cells macros
+foreach lib [concat $::env($cells) $::env($macros)] {
   read_liberty $lib
 }
 read_db $::env(IN_DB)

@@ -23,4 +23,7 @@ puts [format "outline: die %.3f x %.3f um (w:h %.3f), partition %.3f x %.3f um, 
   $die_width $die_height [expr {$die_width / $die_height}] $partition_width $partition_height \
   $::env(SPINE_WIDTH) $channel]
 
+# the clock mux and the clock port's buffer are kit cells that the rtl places; repair keeps off them
+set_dont_touch [get_cells {u_clock_mux.* u_clock_buffer.*}]
+
 write_stage

@@ -1,8 +1,11 @@
 source flow/common/open.tcl
 source flow/top/common.tcl
 
+# electrical repair, with the fanout bound that gives scan_en its buffer tree and test_mode, which case
+# analysis holds in every mode, its buffers
 estimate_parasitics -placement
-repair_design
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+repair_design {*}$::env(CASE_PORT_REPAIR)
 repair_timing -setup
 detailed_placement
 check_placement -verbose
@@ -20,4 +23,6 @@ set total [tcl::mathop::+ {*}[dict values $counts]]
 puts "cells $total, flavours: [join [lmap {flavour count} $counts {format {%s %d (%.1f%%)} $flavour $count [expr {100.0 * $count / $total}]}] {, }]"
 
 report_stage
+
+source flow/common/checks.tcl
 write_stage

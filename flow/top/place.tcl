@@ -35,6 +35,26 @@ region station_south [list $spine_x0 [expr {$below_pll - $depth}] $spine_x1 $bel
 region station_north [list $spine_x0 $matcher_top $spine_x1 [expr {$matcher_top + $depth}]] {u_bus_station_north.*}
 region matcher [list $spine_x0 $above_pll $spine_x1 $matcher_top] {u_matcher.*}
 
+# the clock mux stands just north of the PLL's clock output, outside its halo, so the root of the core
+# tree starts at the PLL and the test clock takes the long way from its pin
+set clock_out [[instance u_pll] findITerm clk_out]
+set pin_x [microns [expr {([[$clock_out getBBox] xMin] + [[$clock_out getBBox] xMax]) / 2}]]
+set mux_y [expr {$above_pll + $row_height}]
+foreach {name offset} {u_clock_mux.u_mux 0.0 u_clock_mux.u_select -1.08} {
+  set inst [instance $name]
+  foreach row [$block getRows] {
+    set row_y [microns [[$row getBBox] yMin]]
+    if {$row_y >= $mux_y - 1e-6 && $row_y < $mux_y + $row_height - 1e-6} {
+      set x [expr {[snap [expr {$pin_x + $offset}] $site_width] + fmod([microns [[$row getBBox] xMin]], $site_width)}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation [units $x] [units $row_y]
+      $inst setPlacementStatus FIRM
+      puts [format "%s at %.3f %.3f %s" $name $x $row_y [$row getOrient]]
+      break
+    }
+  }
+}
+
 # a buffer at every port, then the spine logic
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)

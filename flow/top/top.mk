@@ -7,13 +7,14 @@ TOP_SDC := constraints/pigfish_arb.sdc
 PARTITION_VIEWS ?= $(BUILD)/input_scheduler/views
 ifneq ($(wildcard $(PARTITION_VIEWS)/input_scheduler.lef),)
 PARTITION_LEF := $(PARTITION_VIEWS)/input_scheduler.lef
-PARTITION_LIB := $(PARTITION_VIEWS)/input_scheduler_ss.lib
-PARTITION_ESTIMATE :=
+PARTITION_LIB_DIR := $(PARTITION_VIEWS)
 else
 PARTITION_LEF := $(T)/estimate/input_scheduler.lef
-PARTITION_LIB := $(T)/estimate/input_scheduler_ss.lib
-PARTITION_ESTIMATE := $(PARTITION_LEF) $(PARTITION_LIB)
+PARTITION_LIB_DIR := $(T)/estimate
 endif
+PARTITION_LIB := $(PARTITION_LIB_DIR)/input_scheduler_ss.lib
+PARTITION_LIBS := $(foreach corner,ss tt ff,$(PARTITION_LIB_DIR)/input_scheduler_$(corner).lib)
+PARTITION_ESTIMATE := $(if $(filter $(T)/estimate,$(PARTITION_LIB_DIR)),$(PARTITION_LEF) $(PARTITION_LIBS))
 PLL_VIEWS := views/quadrant_pll.lef views/quadrant_pll_ss.lib views/quadrant_pll_tt.lib views/quadrant_pll_ff.lib
 
 $(T)/%: export DESIGN := pigfish_arb
@@ -21,6 +22,10 @@ $(T)/%: export SDC_FILE := $(TOP_SDC)
 $(T)/%: export REPORTS := $(T)/reports
 $(T)/%: export MACRO_LEFS := views/quadrant_pll.lef $(PARTITION_LEF)
 $(T)/%: export MACRO_LIBS := views/quadrant_pll_ss.lib $(PARTITION_LIB)
+$(T)/%: export MACRO_LIBS_SLOW := views/quadrant_pll_ss.lib $(PARTITION_LIB)
+$(T)/%: export MACRO_LIBS_TYPICAL := views/quadrant_pll_tt.lib $(PARTITION_LIB_DIR)/input_scheduler_tt.lib
+$(T)/%: export MACRO_LIBS_FAST := views/quadrant_pll_ff.lib $(PARTITION_LIB_DIR)/input_scheduler_ff.lib
+$(T)/%: export SESSION_HOOK := $(TOP_SESSION_HOOK)
 
 # floorplan
 $(T)/%: export EDGE_STRIP := 5
@@ -42,18 +47,37 @@ $(T)/%: export M9_PITCH := 10
 $(T)/%: export BUS_PIN_PITCH := 0.256
 $(T)/%: export SOUTH_PIN_PITCH := 0.48
 
+# scan: the spine's core-clock flops on four chains, the ports after the partitions' 32
+$(T)/%: export SCAN_CLOCK := core_clk
+$(T)/%: export SCAN_CHAINS := 4
+$(T)/%: export SCAN_FIRST_PORT := 32
+
 # placement
 $(T)/%: export PLACE_DENSITY := 0.55
 $(T)/%: export MATCHER_HEIGHT := 50
 $(T)/%: export STATION_DEPTH := 40
+$(T)/%: export MAX_FANOUT := 24
+
+# placement checks: the PLL's lock is an asynchronous black-box output, bounded by a maximum delay alone, so its
+# synchroniser input is no timed endpoint; rst_n is bounded the same way; scan_clk is no clock in the functional
+# mode, and core_clk_out carries the forwarded clock
+$(T)/%: export CHECK_EXPECTED := {STA-(3441|1554).*u_pll/lock} {^rst_n} {^scan_clk} {^core_clk_out} {u_lock_sync[.]meta}
 
 # clock tree
 $(T)/%: export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
-$(T)/%: export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+$(T)/%: export CTS_BUFFERS := BUFx12_ASAP7_75t_L
 $(T)/%: export CTS_CLUSTER_SIZE := 24
 $(T)/%: export CTS_MAX_SKEW := 30
+$(T)/%: export POST_TREE_SCRIPT := flow/top/block_clocks.tcl
+$(T)/%: export BLOCK_INSERTION := 200
+$(T)/%: export BLOCK_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 $(T)/%: export SETUP_MARGIN := 10
 $(T)/%: export HOLD_MARGIN := 6
+$(T)/%: export HOLD_REPAIR_ARGS := $(TOP_HOLD_REPAIR_ARGS)
+
+# eco rounds on the routed layout, one for each mode, where extracted slack misses these
+$(T)/%: export ECO_SETUP_MARGIN := 0
+$(T)/%: export ECO_HOLD_MARGIN := 6
 
 # routing
 $(T)/%: export SIGNAL_LAYERS := M2-M7
@@ -61,14 +85,12 @@ $(T)/%: export CLOCK_LAYERS := M4-M7
 $(T)/%: export ROUTING_ADJUSTMENT := 0.3
 $(T)/%: export FILL_CELLS := DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*
 
-TOP_SETTINGS := EDGE_STRIP CHANNEL SPINE_WIDTH PARTITION_HALO PLL_HALO TAP_CELL TAP_DISTANCE BUMP_PITCH \
-  BUMP_PAD MESH_WIDTH M8_PITCH M9_PITCH BUS_PIN_PITCH SOUTH_PIN_PITCH PLACE_DENSITY MATCHER_HEIGHT STATION_DEPTH \
-  CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN SIGNAL_LAYERS \
-  CLOCK_LAYERS ROUTING_ADJUSTMENT FILL_CELLS DONT_USE_CELLS THREADS
+TOP_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS HOLD_REPAIR_ARGS THREADS
 TOP_COMMON := flow/common/open.tcl flow/common/stamp.tcl flow/top/common.tcl $(TOP_SDC) $(PLL_VIEWS) \
-  $(PARTITION_LEF) $(PARTITION_LIB)
+  $(PARTITION_LEF) $(PARTITION_LIBS) $(TOP_SESSION_HOOK)
 
-$(T)/estimate/input_scheduler.lef $(T)/estimate/input_scheduler_ss.lib: flow/top/estimate_partition.tcl
+$(T)/estimate/input_scheduler.lef $(foreach corner,ss tt ff,$(T)/estimate/input_scheduler_$(corner).lib) &: \
+  flow/top/estimate_partition.tcl
 	tclsh flow/top/estimate_partition.tcl $(T)/estimate 110 84
 
 views/quadrant_pll.lef views/quadrant_pll_ss.lib views/quadrant_pll_tt.lib views/quadrant_pll_ff.lib &: \
@@ -83,7 +105,7 @@ $(T)/stamps/1_synth.sha: $(PLL_VIEWS) $(PARTITION_ESTIMATE) FORCE
 	@tclsh flow/common/stamp.tcl $@ $(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(PLL_VIEWS) $(PARTITION_LEF) \
 	  $(PARTITION_LIB) -- $(TOP_RTL) $(SYNTH_EFFORT) $(DONT_USE_CELLS) $(LIB_SLOW)
 
-# $(call top_stage,NAME,INPUT,SCRIPTS,TREE): the first script makes NAME.odb and NAME.def from INPUT;
+# $(call top_stage,NAME,INPUT,SCRIPTS,TREE,SETTINGS): the first script makes NAME.odb and NAME.def from INPUT;
 # TREE is 1 once the clock tree stands
 define top_stage
 $(T)/$(1).odb: private export IN_DB := $(2)
@@ -93,47 +115,97 @@ $(T)/$(1).odb: $(T)/stamps/$(1).sha
 	$$(call stage,$(firstword $(3)),$(T)/logs/$(1).log)
 
 $(T)/stamps/$(1).sha: $(2) FORCE
-	@tclsh flow/common/stamp.tcl $$@ $(2) $(3) $$(TOP_COMMON) -- $(4) $$(foreach v,$$(TOP_SETTINGS),$$(v)=$$($$(v)))
+	@tclsh flow/common/stamp.tcl $$@ $(2) $(3) $$(TOP_COMMON) -- $(4) $$(foreach v,$$(TOP_SETTINGS) $(5),'$$(v)=$$($$(v))')
 endef
 
-$(eval $(call top_stage,2_floorplan,$(T)/1_synth.v,flow/top/floorplan.tcl,0))
-$(eval $(call top_stage,3_macros,$(T)/2_floorplan.odb,flow/top/macros.tcl,0))
-$(eval $(call top_stage,4_grid,$(T)/3_macros.odb,flow/top/grid.tcl,0))
-$(eval $(call top_stage,5_pins,$(T)/4_grid.odb,flow/top/pins.tcl,0))
-$(eval $(call top_stage,6_gplace,$(T)/5_pins.odb,flow/top/place.tcl,0))
-$(eval $(call top_stage,7_placed,$(T)/6_gplace.odb,flow/top/legalize.tcl,0))
-$(eval $(call top_stage,8_cts,$(T)/7_placed.odb,flow/common/cts.tcl,0))
-$(eval $(call top_stage,9_groute,$(T)/8_cts.odb,flow/common/global_route.tcl,1))
-$(eval $(call top_stage,10_droute,$(T)/9_groute.odb,flow/common/detail_route.tcl,1))
+$(eval $(call top_stage,2_floorplan,$(T)/1_synth.v,flow/top/floorplan.tcl,0,EDGE_STRIP CHANNEL SPINE_WIDTH))
+$(eval $(call top_stage,3_scan,$(T)/2_floorplan.odb,flow/common/scan_swap.tcl,0,SCAN_CLOCK))
+$(eval $(call top_stage,4_macros,$(T)/3_scan.odb,flow/top/macros.tcl,0,EDGE_STRIP CHANNEL PARTITION_HALO PLL_HALO TAP_CELL TAP_DISTANCE))
+$(eval $(call top_stage,5_grid,$(T)/4_macros.odb,flow/top/grid.tcl,0,BUMP_PITCH BUMP_PAD MESH_WIDTH M8_PITCH M9_PITCH PLL_HALO))
+$(eval $(call top_stage,6_pins,$(T)/5_grid.odb,flow/top/pins.tcl,0,BUS_PIN_PITCH SOUTH_PIN_PITCH))
+$(eval $(call top_stage,7_gplace,$(T)/6_pins.odb,flow/top/place.tcl,0,PLACE_DENSITY MATCHER_HEIGHT STATION_DEPTH PARTITION_HALO PLL_HALO))
+$(eval $(call top_stage,8_stitch,$(T)/7_gplace.odb,flow/common/scan_stitch.tcl,0,SCAN_CHAINS SCAN_FIRST_PORT))
+$(eval $(call top_stage,9_placed,$(T)/8_stitch.odb,flow/top/legalize.tcl flow/common/checks.tcl,0,MAX_FANOUT CASE_PORT_REPAIR CHECK_EXPECTED))
+$(eval $(call top_stage,10_cts,$(T)/9_placed.odb,flow/common/cts.tcl flow/top/block_clocks.tcl,0,CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_ARGS BLOCK_INSERTION BLOCK_DELAY_BUFFER SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call top_stage,11_groute,$(T)/10_cts.odb,flow/common/global_route.tcl,1,ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call top_stage,12_droute,$(T)/11_groute.odb,flow/common/detail_route.tcl $(ROUTED_REPAIR_HOOK),1,FILL_CELLS SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call top_stage,13_eco,$(T)/12_droute.odb,flow/top/eco.tcl,1,ECO_MODE ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS))
+$(eval $(call top_stage,14_eco_shift,$(T)/13_eco.odb,flow/top/eco.tcl,1,ECO_MODE ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS))
+$(eval $(call top_stage,15_final,$(T)/14_eco_shift.odb,flow/common/finish.tcl,1,))
+$(T)/13_eco.odb: export ECO_MODE := func
+$(T)/14_eco_shift.odb: export ECO_MODE := shift
 
-.PHONY: top-synth top-floorplan top-macros top-grid top-pins top-gplace top-place top-cts top-groute \
-  top-droute top-picture top-check top-check-bad top-clean
-top-synth: $(T)/1_synth.v
+# final files: the finishing stage writes the DEF, netlist, SPEF and abstract; the GDS takes the partitions'
+# own, followed by content like the partition's views, and the PLL is a black box without one
+PARTITION_GDS := $(BUILD)/input_scheduler/final.gds
+$(T)/final.def $(T)/final.v $(T)/final.spef $(T)/views/pigfish_arb.lef: $(T)/15_final.odb
+
+$(T)/stamps/partition_gds.sha: FORCE
+	@tclsh flow/common/stamp.tcl $@ $(PARTITION_GDS) flow/common/merge_blocks.py
+
+$(T)/final.gds: $(T)/15_final.odb $(T)/stamps/partition_gds.sha
+	$(call merge_gds,pigfish_arb,$(T)/final.def,$(T),$@,fake.*|quadrant_pll|input_scheduler,$(PARTITION_GDS),input_scheduler)
+
+# timing views, one corner a session, and the constraints of each mode as written by the timer
+$(T)/views/pigfish_arb_%.lib: $(T)/15_final.odb flow/common/views.tcl
+	export IN_DB=$(T)/15_final.odb SPEF=$(T)/final.spef OUT=$(T)/view VIEW=$@ VIEW_CORNER=$*; \
+	  $(call stage,flow/common/views.tcl,$(T)/logs/view_$*.log)
+
+$(T)/views/pigfish_arb_%.sdc: $(T)/15_final.odb flow/common/write_sdc.tcl
+	export IN_DB=$(T)/15_final.odb SPEF=$(T)/final.spef OUT=$(T)/sdc SDC_MODE=$* SDC_OUT=$@; \
+	  $(call stage,flow/common/write_sdc.tcl,$(T)/logs/sdc_$*.log)
+
+TOP_VIEWS := $(foreach corner,ss tt ff,$(T)/views/pigfish_arb_$(corner).lib) \
+  $(foreach mode,func shift,$(T)/views/pigfish_arb_$(mode).sdc)
+
+# lengths of all 36 chains at the top's ports
+$(T)/reports/scan_chains_all.txt: $(T)/8_stitch.odb flow/top/chain_report.tcl
+	tclsh flow/top/chain_report.tcl $(BUILD)/input_scheduler/reports/scan_chains.txt $(T)/reports/scan_chains.txt 8 > $@
+	tail -1 $@
+
+# the [power] sources of the sign-off configuration come from the grid stage's bump map; the committed copy
+# must equal what the floorplan gives
+top-power-sources: $(T)/5_grid.odb
+	tclsh flow/top/power_sources.tcl $(T)/reports/power_sources.toml signoff/pigfish_arb.toml write
+top-power-check: $(T)/5_grid.odb
+	tclsh flow/top/power_sources.tcl $(T)/reports/power_sources.toml signoff/pigfish_arb.toml check
+
+.PHONY: top-synth top-floorplan top-scan top-macros top-grid top-pins top-gplace top-stitch top-place top-cts \
+  top-groute top-droute top-eco top-finish top-views top-picture top-check top-check-bad top-clean \
+  top-power-sources top-power-check top-chains pigfish_arb-synth
+top-synth pigfish_arb-synth: $(T)/1_synth.v
 top-floorplan: $(T)/2_floorplan.odb
-top-macros: $(T)/3_macros.odb
-top-grid: $(T)/4_grid.odb
-top-pins: $(T)/5_pins.odb
-top-gplace: $(T)/6_gplace.odb
-top-place: $(T)/7_placed.odb
-top-cts: $(T)/8_cts.odb
-top-groute: $(T)/9_groute.odb
-top-droute: $(T)/10_droute.odb
+top-scan: $(T)/3_scan.odb
+top-macros: $(T)/4_macros.odb
+top-grid: $(T)/5_grid.odb
+top-pins: $(T)/6_pins.odb
+top-gplace: $(T)/7_gplace.odb
+top-stitch: $(T)/8_stitch.odb
+top-place: $(T)/9_placed.odb
+top-cts: $(T)/10_cts.odb
+top-groute: $(T)/11_groute.odb
+top-droute: $(T)/12_droute.odb
+top-eco: $(T)/14_eco_shift.odb
+top-finish: $(T)/15_final.odb $(T)/final.gds top-views
+top-views: $(TOP_VIEWS)
+top-chains: $(T)/reports/scan_chains_all.txt
 
-top-picture: $(T)/7_placed.odb
-	IMAGE=$(T)/reports/7_placed.png $(call picture,flow/top/picture.tcl,$(T)/logs/picture.log)
+top-picture: $(T)/9_placed.odb
+	IMAGE=$(T)/reports/9_placed.png $(call picture,flow/top/picture.tcl,$(T)/logs/picture.log)
 
-top-check top-check-bad top-picture: export DEF := $(T)/7_placed.def
+top-check top-check-bad top-picture: export DEF := $(T)/9_placed.def
 top-check top-check-bad top-picture: export MACRO_LEFS := views/quadrant_pll.lef $(PARTITION_LEF)
 top-check top-check-bad: export BUMPS := $(T)/reports/bumps.tsv
 
-top-check: $(T)/7_placed.odb
+top-check: $(T)/9_placed.odb
 	$(call stage,tests/check_top_floorplan.tcl,$(T)/logs/check_top_floorplan.log)
 
 # the spoiled layout must fail
 top-check-bad: export CHECK_CASE := tests/cases/top_moved_pll.tcl
-top-check-bad: $(T)/7_placed.odb
+top-check-bad: $(T)/9_placed.odb
 	! $(PNR) -log $(T)/logs/check_top_bad.log tests/check_top_floorplan.tcl > /dev/null 2>&1
 	grep -c FAIL $(T)/logs/check_top_bad.log
 
 top-clean:
-	rm -rf $(T)/synth $(T)/stamps $(T)/logs $(T)/reports $(T)/*.odb $(T)/*.def $(T)/*.v
+	rm -rf $(T)/synth $(T)/stamps $(T)/logs $(T)/reports $(T)/views $(T)/*.odb $(T)/*.def $(T)/*.v $(T)/*.spef \
+	  $(T)/*.gds $(T)/*.lyt $(T)/*.sdc
