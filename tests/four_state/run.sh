@@ -45,6 +45,8 @@ fi
   echo $out/models/fakeram_256x64.v
   echo $out/models/fakeram7_256x32.v
   echo $here/clock_gate_cell.v
+  echo $kit/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
+  echo $kit/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
   echo $here/four_state_tb.sv
 } > $out/files.f
 
