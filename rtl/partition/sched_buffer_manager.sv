@@ -41,8 +41,16 @@ module sched_buffer_manager (
       list_length <= list_length - 9'd1;
   end
 
+  // assertions start once the reset has been seen, not from the power-up state
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checks_armed) begin
       no_allocate_and_free: assert (!(allocate && free));
       no_empty_list_allocate: assert (!(allocate && list_only && list_length == 9'd0));
       list_within_buffer: assert (list_length <= 9'd256);

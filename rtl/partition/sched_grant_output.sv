@@ -62,8 +62,16 @@ module sched_grant_output (
     end
   end
 
+  // assertions start once the reset has been seen, not from the power-up state
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checks_armed) begin
       load_outside_release: assert (!(load && release_cycle));
       single_grant_per_slot: assert (!(load && hold_valid));
     end

@@ -376,8 +376,16 @@ module sched_queue_engine #(
     was_reset <= !reset_n;
   end
 
+  // assertions start once the reset has been seen, not from the power-up state
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checks_armed) begin
       validity_clear_after_reset: assert (!was_reset
                                           || (queue_valid == '0 && pending_valid == '0 && dequeue_valid == '0));
       one_state_access: assert (at_most_one(16'({state_dequeue_read, state_dequeue_write,
@@ -391,7 +399,7 @@ module sched_queue_engine #(
 
   for (genvar p = 0; p < 2; p++) begin : g_check
     always_ff @(posedge clk) begin
-      if (reset_n) begin
+      if (reset_n && checks_armed) begin
         one_descriptor_access: assert (at_most_one(16'({descriptor_pop[p], descriptor_new[p],
                                                          descriptor_head[p], descriptor_next[p],
                                                          descriptor_free[p], descriptor_tail[p],

@@ -141,8 +141,16 @@ module sched_request_intake #(
     end
   end
 
+  // assertions start once the reset has been seen, not from the power-up state
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checks_armed) begin
       buffer_use_limit: assert (!in_use_next[8] || in_use_next == 9'd256);
       one_word_per_slot: assert (!(accept && taken));
     end

@@ -29,8 +29,16 @@ module sched_slot_timer (
     end
   end
 
+  // assertions start once the reset has been seen, not from the power-up state
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checks_armed) begin
       phase_one_hot: assert ((phase & (phase - 16'd1)) == 16'd0 && phase != 16'd0);
       slot_start_aligned: assert (!slot_start_q || phase[0]);
     end

@@ -36,6 +36,14 @@ module sched_voq_length (
     end
   end
 
+  // assertions start once the reset has been seen, not from the power-up state
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      checks_armed <= 1'b1;
+  end
+
   for (genvar p = 0; p < 2; p++) begin : g_port
     for (genvar o = 0; o < 16; o++) begin : g_voq
       logic increment;
@@ -52,7 +60,7 @@ module sched_voq_length (
       end
 
       always_ff @(posedge clk) begin
-        if (reset_n) begin
+        if (reset_n && checks_armed) begin
           match_on_empty_voq: assert (!(decrement && !increment && length[p][o] == 9'd0));
           length_limit: assert (!(increment && !decrement && length[p][o] == 9'd256));
         end
