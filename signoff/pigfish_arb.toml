@@ -55,6 +55,17 @@ scheme = "synchroniser"
 from = ["u_pll/lock"]
 reason = "the PLL lock output is asynchronous"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pll_control.u_settings_transfer.request", "u_pll_control.u_pll_reference.acknowledge", "u_pll_control.u_pll_reference.stable"]
+reason = "toggles of the settings handshake and the lock-stable flag, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pll_control.u_settings_transfer.transfer_word"]
+to = ["u_pll_control.u_pll_reference.control"]
+reason = "the settings word is frozen from load to acknowledge and loaded only after the request toggle has passed its synchroniser"
+
 [power]
 # feed points under the bump pads, written by make top-power-sources from the grid stage's bump map
 sources.VDD = [
