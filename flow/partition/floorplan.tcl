@@ -124,6 +124,9 @@ set margin_x [expr {16 * $site_width}]
 set margin_y [expr {4 * $row_height}]
 set descriptor_height [microns [[[lindex $descriptors 0] getMaster] getHeight]]
 set taps 0
+
+# the target holds for the routed partition: repair, hold cells and the clock tree add to the synthesized cells
+set cell_area [expr {$cell_area * $::env(CELL_GROWTH)}]
 for {set pass 0} {$pass < 2} {incr pass} {
   set area [expr {($cell_area + $macro_area + $taps * $tap_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
   set width [expr {sqrt($area * $::env(ASPECT_WIDTH) / double($::env(ASPECT_HEIGHT)))}]
