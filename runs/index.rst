@@ -29,6 +29,16 @@ and the fix.
      - 0
      - 99.36 x 76.68
      - :doc:`p1_partition_first_layout`
+   * - P2
+     - input_scheduler
+     - finish, views; grid reworked for IR
+     - +43.9 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     - 40 edges
+     - 0
+     - 99.36 x 76.68
+     - :doc:`p2_partition_ir`
    * - T1
      - pigfish_arb
      - global route
