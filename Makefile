@@ -77,9 +77,9 @@ signoff:
 	check signoff-pigfish_arb signoff run signoff/pigfish_arb.toml; \
 	check four-state bash tests/four_state/run.sh; \
 	check scan-shift-input_scheduler bash tests/scan_shift/run.sh $(BUILD)/input_scheduler/final.def input_scheduler; \
-	check scan-shift-pigfish_arb bash tests/scan_shift/run.sh $(BUILD)/pigfish_arb/final.def pigfish_arb; \
-	if [ -f tests/flat_timing/run.sh ]; then check flat-timing bash tests/flat_timing/run.sh; fi; \
-	if [ -f tests/targets/check.py ]; then check targets python3 tests/targets/check.py; fi; \
+	check scan-shift-pigfish_arb bash tests/scan_shift/run.sh $(BUILD)/pigfish_arb $(BUILD)/input_scheduler; \
+	check flat-timing bash tests/flat_timing/run.sh; \
+	check targets python3 tests/targets/check.py; \
 	echo "failed:$${failed:- none}"; [ -z "$$failed" ]
 
 # pictures of a stage's DEF: make picture DEF=... PNG=...

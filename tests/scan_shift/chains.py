@@ -1,10 +1,44 @@
-# usage: chains.py NETLIST.v TOP CHAINS.svh [--cut CUT.v]
+# usage: chains.py --top TOP --clock PORT --header CHAINS.svh [--cut CHAIN CUT.v] NETLIST.v [NETLIST.v ...]
+import argparse
 import re
 import sys
 
+module_pattern = re.compile(r"^\s*module\s+(\w+)\s*\(.*?\);(.*?)^\s*endmodule\b", re.M | re.S)
+port_pattern = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?(\\\S+|\w+)\s*;", re.M)
 instance_pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
-pin_pattern = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]+)\s*\)")
+pin_pattern = re.compile(r"\.(\w+)\s*\(\s*(\{[^{}]*\}|\\\S+|[^()\s]+)\s*\)")
 assign_pattern = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
+keywords = {"module", "input", "output", "inout", "wire", "assign", "reg"}
+
+
+class ChainError(Exception):
+    pass
+
+
+class Module:
+    def __init__(self, name, text, body):
+        self.name = name
+        self.text = text
+        self.ports = {}
+        for direction, msb, lsb, port in port_pattern.findall(body):
+            self.ports[port] = (direction, msb, lsb)
+        self.raw_instances = []
+        for cell, instance, pins in instance_pattern.findall(body):
+            if cell not in keywords:
+                self.raw_instances.append((cell, instance, pins))
+        self.assigns = assign_pattern.findall(body)
+
+    def bits(self, port):
+        direction, msb, lsb = self.ports[port]
+        if msb == "":
+            return [port]
+        step = 1 if int(lsb) >= int(msb) else -1
+        return [f"{port}[{bit}]" for bit in range(int(msb), int(lsb) + step, step)]
+
+    def output_bits(self, port):
+        if self.ports.get(port, ("",))[0] != "output":
+            return set()
+        return set(self.bits(port))
 
 
 def is_scan_flop(cell):
@@ -15,21 +49,48 @@ def is_buffer(cell):
     return cell.startswith(("BUF", "HB", "INV"))
 
 
-def read_netlist(path):
-    text = open(path).read()
-    instances = {}
-    for cell, name, body in instance_pattern.findall(text):
-        if cell in ("module", "input", "output", "wire", "assign"):
-            continue
-        instances[name] = (cell, dict(pin_pattern.findall(body)))
+def read_netlists(paths):
+    modules = {}
+    for path in paths:
+        text = open(path).read()
+        for match in module_pattern.finditer(text):
+            name = match.group(1)
+            if name in modules:
+                sys.exit(f"module {name} is defined twice")
+            modules[name] = Module(name, match.group(0), match.group(2))
+    for module in modules.values():
+        connect(module, modules)
+    return modules
+
+
+def connect(module, modules):
+    """Pins of every instance by bit; bus pins of a block are split with the block's own port widths."""
+    module.instances = {}
+    for cell, instance, body in module.raw_instances:
+        pins = {}
+        for pin, net in pin_pattern.findall(body):
+            if cell in modules and pin in modules[cell].ports:
+                bits = modules[cell].bits(pin)
+                nets = [part.strip() for part in net.strip("{}").split(",")] if net.startswith("{") else [net]
+                if len(nets) == 1 and len(bits) > 1:
+                    nets = [f"{net}[{bit[len(pin) + 1:-1]}]" for bit in bits]
+                if len(nets) != len(bits):
+                    sys.exit(f"{module.name}: {instance} pin {pin} has {len(nets)} nets for {len(bits)} bits")
+                pins.update(zip(bits, nets))
+            else:
+                pins[pin] = net
+        module.instances[instance] = (cell, pins)
     # port to port assignments act as buffers
-    for number, (target, source) in enumerate(assign_pattern.findall(text)):
-        instances[f"assign{number}"] = ("BUF_ASSIGN", {"A": source, "Y": target})
-    return text, instances
+    for number, (target, source) in enumerate(module.assigns):
+        module.instances[f"assign{number}"] = ("BUF_ASSIGN", {"A": source, "Y": target})
+    module.loads = {}
+    for name, (cell, pins) in module.instances.items():
+        for pin, net in pins.items():
+            module.loads.setdefault(net, []).append((name, pin))
 
 
-def next_stage(net, loads, instances, outputs):
-    """Follows buffers and inverters from net to the one scan input or port it feeds."""
+def next_stages(module, modules, net, ends):
+    """Follows buffers and inverters from net to the scan inputs, block scan inputs and end ports it feeds."""
     found = []
     stack = [(net, 0)]
     seen = set()
@@ -38,82 +99,164 @@ def next_stage(net, loads, instances, outputs):
         if net in seen:
             continue
         seen.add(net)
-        if net in outputs:
-            found.append((None, net, inversions))
-        for name, pin in loads.get(net, []):
-            cell, pins = instances[name]
+        if net in ends:
+            found.append(("port", net, None, inversions))
+        for name, pin in module.loads.get(net, []):
+            cell, pins = module.instances[name]
             if is_scan_flop(cell) and pin == "SI":
-                found.append((name, net, inversions))
+                found.append(("flop", name, pin, inversions))
+            elif cell in modules and pin.startswith("scan_in["):
+                found.append(("block", name, pin, inversions))
             elif is_buffer(cell) and pin == "A" and "Y" in pins:
                 stack.append((pins["Y"], inversions + cell.startswith("INV")))
     return found
 
 
-def trace(instances):
-    loads = {}
-    for name, (cell, pins) in instances.items():
-        for pin, net in pins.items():
-            loads.setdefault(net, []).append((name, pin))
-    chain_count = 0
-    while f"scan_in[{chain_count}]" in loads:
-        chain_count += 1
-    chains = []
-    for chain in range(chain_count):
-        output = f"scan_out[{chain}]"
-        net = f"scan_in[{chain}]"
-        order = []
-        inversions = 0
-        while True:
-            found = next_stage(net, loads, instances, {output})
-            if len(found) != 1:
-                sys.exit(f"chain {chain}: after {len(order)} flops the path from {net} "
-                         f"reaches {len(found)} scan inputs or ports, not one")
-            name, _, extra = found[0]
-            inversions += extra
-            if name is None:
-                break
-            if name in order:
-                sys.exit(f"chain {chain}: loop at {name}")
-            order.append(name)
+def walk(module, modules, net, ends, cache):
+    """Flops from net to one of the end ports, as paths of instance names, with the parity and the port."""
+    flops = []
+    seen = set()
+    inversions = 0
+    start = net
+    while True:
+        found = next_stages(module, modules, net, ends)
+        if len(found) != 1:
+            where = f"{module.name}: after {len(flops)} flops from {start}, {net}"
+            raise ChainError(f"{where} reaches {len(found)} scan inputs or ports, not one")
+        kind, name, pin, extra = found[0]
+        inversions += extra
+        if kind == "port":
+            return flops, inversions % 2, name
+        cell, pins = module.instances[name]
+        if kind == "flop":
+            stage = [(name,)]
             inversions += 1
-            net = instances[name][1]["QN"]
-        chains.append((order, inversions % 2))
+            net = pins["QN"]
+        else:
+            inner, parity, exit_port = through(modules[cell], modules, pin, cache)
+            stage = [(name,) + path for path in inner]
+            inversions += parity
+            net = pins[exit_port]
+        if seen.intersection(stage):
+            raise ChainError(f"{module.name}: loop at {'/'.join(stage[0])}")
+        seen.update(stage)
+        flops.extend(stage)
+
+
+def through(module, modules, port, cache):
+    """A block's chain from one of its scan inputs to whichever scan output it reaches, once a module."""
+    key = (module.name, port)
+    if key not in cache:
+        cache[key] = walk(module, modules, port, module.output_bits("scan_out"), cache)
+    return cache[key]
+
+
+def scan_flops(module, modules, prefix=()):
+    for name, (cell, _) in module.instances.items():
+        if is_scan_flop(cell):
+            yield prefix + (name,)
+        elif cell in modules:
+            yield from scan_flops(modules[cell], modules, prefix + (name,))
+
+
+def trace(top, modules):
+    cache = {}
+    chains = []
+    chain = 0
+    while f"scan_in[{chain}]" in top.loads:
+        output = f"scan_out[{chain}]"
+        try:
+            flops, parity, _ = walk(top, modules, f"scan_in[{chain}]", {output}, cache)
+        except ChainError as error:
+            sys.exit(f"chain {chain}: {error}")
+        blocks = sorted({path[0] for path in flops if len(path) > 1})
+        chains.append((flops, parity, blocks))
+        chain += 1
     return chains
 
 
+def cut(modules, top, path):
+    """Opens the scan input of the flop at path; every block on the way becomes a renamed copy of its module."""
+    texts = {name: module.text for name, module in modules.items()}
+    parent = top.name
+    module = top
+    for depth, instance in enumerate(path):
+        cell = module.instances[instance][0]
+        statement = re.compile(rf"^(\s*){re.escape(cell)}(\s+){re.escape(instance)}(\s*\()", re.M)
+        found = statement.search(texts[parent])
+        if not found:
+            sys.exit(f"cut: no statement for {instance} in {parent}")
+        if depth == len(path) - 1:
+            end = texts[parent].index(");", found.end())
+            body = re.sub(r"\.SI\s*\([^()]*\)", ".SI(scan_cut)", texts[parent][found.start():end], count=1)
+            texts[parent] = texts[parent][:found.start()] + body + texts[parent][end:]
+            break
+        copy = f"{cell}_cut"
+        texts[parent] = statement.sub(rf"\g<1>{copy}\g<2>{instance}\g<3>", texts[parent], count=1)
+        texts[copy] = re.sub(rf"^(\s*module\s+){cell}\b", rf"\g<1>{copy}", modules[cell].text, count=1, flags=re.M)
+        parent = copy
+        module = modules[cell]
+    return "\n\n".join(texts.values()) + "\n"
+
+
 def main():
-    netlist, top, header = sys.argv[1:4]
-    text, instances = read_netlist(netlist)
-    chains = trace(instances)
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--clock", required=True)
+    parser.add_argument("--header", required=True)
+    parser.add_argument("--cut", nargs=2, metavar=("CHAIN", "CUT.v"))
+    parser.add_argument("netlists", nargs="+")
+    options = parser.parse_args()
+
+    modules = read_netlists(options.netlists)
+    if options.top not in modules:
+        sys.exit(f"no module {options.top} in {' '.join(options.netlists)}")
+    top = modules[options.top]
+    chains = trace(top, modules)
     if not chains:
         sys.exit("no scan_in ports")
 
-    lengths = [len(order) for order, _ in chains]
-    on_chain = {name for order, _ in chains for name in order}
-    flops = [name for name, (cell, _) in instances.items() if is_scan_flop(cell)]
-    off_chain = [name for name in flops if name not in on_chain]
-    for chain, (order, inverted) in enumerate(chains):
-        print(f"chain {chain}: {len(order)} flops, {'inverting' if inverted else 'not inverting'}")
+    # report
+    lengths = [len(flops) for flops, _, _ in chains]
+    for chain, (flops, parity, blocks) in enumerate(chains):
+        where = f", through {' '.join(blocks)}" if blocks else ""
+        print(f"chain {chain}: {len(flops)} flops, {'inverting' if parity else 'not inverting'}{where}")
     print(f"balance: longest {max(lengths)}, shortest {min(lengths)}, difference {max(lengths) - min(lengths)}")
+    on_chain = [path for flops, _, _ in chains for path in flops]
+    flops = list(scan_flops(top, modules))
     print(f"scan flops {len(flops)}, on chains {len(on_chain)}")
+    failed = False
+    if len(set(on_chain)) != len(on_chain):
+        print("FAIL: a scan flop lies on two chains")
+        failed = True
+    off_chain = sorted(set(flops) - set(on_chain))
     if off_chain:
-        sys.exit(f"{len(off_chain)} scan flops on no chain, first {off_chain[0]}")
+        print(f"FAIL: {len(off_chain)} scan flops on no chain, first {'/'.join(off_chain[0])}")
+        failed = True
 
-    with open(header, "w") as out:
-        out.write(f"`define SCAN_TOP {top}\n")
+    # the scan flop has an inverted output only, so a chain of odd length must end in an inverter
+    inverting = [str(chain) for chain, (_, parity, _) in enumerate(chains) if parity]
+    if inverting:
+        print(f"FAIL: chains {' '.join(inverting)} invert from scan_in to scan_out")
+        failed = True
+
+    with open(options.header, "w") as out:
+        out.write(f"`define SCAN_TOP {options.top}\n")
+        out.write(f"`define SCAN_CLOCK {options.clock}\n")
         out.write(f"localparam int CHAINS = {len(chains)};\n")
         out.write(f"localparam int LENGTH [CHAINS] = '{{{', '.join(map(str, lengths))}}};\n")
-        out.write(f"localparam bit INVERTED [CHAINS] = '{{{', '.join(str(i) for _, i in chains)}}};\n")
+        out.write(f"localparam bit INVERTED [CHAINS] = '{{{', '.join(str(parity) for _, parity, _ in chains)}}};\n")
         out.write(f"localparam int MAX_LENGTH = {max(lengths)};\n")
 
-    # open the first chain in its middle: the scan input of its middle flop floats
-    if len(sys.argv) == 6 and sys.argv[4] == "--cut":
-        victim = chains[0][0][len(chains[0][0]) // 2]
-        start = text.index(f"{instances[victim][0]} {victim} ")
-        end = text.index(");", start)
-        body = re.sub(r"\.SI\s*\([^()]*\)", ".SI(scan_cut)", text[start:end], count=1)
-        open(sys.argv[5], "w").write(text[:start] + body + text[end:])
-        print(f"cut: chain 0 opened at {victim}")
+    # open one chain at its middle flop
+    if options.cut:
+        chain, cut_netlist = int(options.cut[0]), options.cut[1]
+        victim = chains[chain][0][len(chains[chain][0]) // 2]
+        open(cut_netlist, "w").write(cut(modules, top, victim))
+        print(f"cut: chain {chain} opened at {'/'.join(victim)}")
+
+    if failed:
+        sys.exit(1)
 
 
 main()

@@ -1,39 +1,82 @@
 #!/bin/bash
-# usage: tests/scan_shift/run.sh [--self-test] NETLIST.v|LAYOUT.def TOP
+# usage: tests/scan_shift/run.sh [--self-test] NETLIST.v|LAYOUT.def BLOCK
+#        tests/scan_shift/run.sh [--self-test] TOP.v|TOP_FOLDER PARTITION.v|PARTITION_FOLDER
 set -u
 expect=pass
-if [ "$1" = --self-test ]; then
+if [ "${1:-}" = --self-test ]; then
   expect=fail
   shift
 fi
-netlist=$(realpath "$1")
-top=$2
+[ $# -eq 2 ] || { echo "usage: $0 [--self-test] NETLIST.v|LAYOUT.def BLOCK, or TOP.v|FOLDER PARTITION.v|FOLDER"; exit 1; }
+
+# a folder stands for its final netlist
+netlist_of() {
+  if [ -d "$1" ]; then
+    realpath "$1/final.v"
+  else
+    realpath "$1"
+  fi
+}
+
+# the top with the partition netlist for its eight copies, or one block alone; a second argument with a
+# slash or a .v suffix names the partition
+if [[ $2 == */* || $2 == *.v ]]; then
+  level=top
+  top=pigfish_arb
+  clock=scan_clk
+  top_netlist=$(netlist_of "$1")
+  partition_netlist=$(netlist_of "$2")
+  for file in "$top_netlist" "$partition_netlist"; do
+    [[ $file == *.v && -f $file ]] || { echo "scan shift: no netlist $file"; exit 1; }
+  done
+  # chain 2 of u_sched_5
+  cut_chain=22
+else
+  level=block
+  top=$2
+  [ $top = pigfish_arb ] && { echo "scan shift: the top needs the partition netlist as well, see the usage"; exit 1; }
+  clock=clk
+  netlist=$(realpath "$1")
+  [ -f "$netlist" ] || { echo "scan shift: no file $1"; exit 1; }
+  cut_chain=0
+fi
+
 cd "$(dirname "$0")/../.."
 here=tests/scan_shift
-out=build/scan_shift
+out=build/scan_shift/$top
+[ $expect = fail ] && out=$out-self-test
 platform=$FLOW_HOME/platforms/asap7
+start=$(date +%s)
 rm -rf $out
 mkdir -p $out/cells
 
-# a layout is written out as a netlist first
-if [[ $netlist == *.def ]]; then
+# netlists, a layout written out as one first
+if [ $level = top ]; then
+  netlists="$top_netlist $partition_netlist"
+elif [[ $netlist == *.def ]]; then
   LAYOUT=$netlist NETLIST=$out/netlist.v openroad -no_splash -exit -threads 4 $here/write_netlist.tcl \
     > $out/write_netlist.log 2>&1 || { tail $out/write_netlist.log; exit 1; }
+  netlists=$out/netlist.v
 else
-  cp $netlist $out/netlist.v
+  netlists=$netlist
 fi
 
-# chains from the netlist; the self-test simulates a copy with one chain cut
-simulated=$out/netlist.v
+# chains from the netlists; the self-test simulates a copy with one chain cut
+simulated=$netlists
+trace=(python3 $here/chains.py --top $top --clock $clock --header $out/chains.svh)
 if [ $expect = fail ]; then
   simulated=$out/cut.v
-  python3 $here/chains.py $out/netlist.v $top $out/chains.svh --cut $simulated || exit 1
-else
-  python3 $here/chains.py $out/netlist.v $top $out/chains.svh || exit 1
+  trace+=(--cut $cut_chain $simulated)
+fi
+"${trace[@]}" $netlists | tee $out/chains.txt
+[ ${PIPESTATUS[0]} -eq 0 ] || { echo "scan shift: FAIL (chain trace)"; exit 1; }
+if [ $expect = fail ] && [ $level = top ] && ! grep -q "^cut: chain $cut_chain opened at u_sched_[0-7]/" $out/chains.txt; then
+  echo "scan shift self-test: FAIL (the cut lies in no partition copy)"
+  exit 1
 fi
 
 # the kit models are for the regular threshold only; the others are renamed copies
-for model in $platform/verilog/stdcell/asap7sc7p5t_*.v; do
+for model in $platform/verilog/stdcell/asap7sc7p5t_*.v $platform/verilog/stdcell/empty.v; do
   cp $model $out/cells/
   for vt in L SL; do
     sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" $model \
@@ -43,28 +86,41 @@ done
 
 {
   echo "+incdir+$out"
-  echo $simulated
+  echo $simulated | tr ' ' '\n'
   ls $out/cells/*.v
-  echo $platform/verilog/stdcell/empty.v
   echo $platform/verilog/fakeram_256x64.v
   echo $platform/verilog/fakeram7_256x32.v
   echo models/fakeregfile_32x46.v
+  [ $level = top ] && echo $here/quadrant_pll_stub.v
   echo $here/scan_shift_tb.sv
 } > $out/files.f
 
-start=$(date +%s)
+simulation_start=$(date +%s)
 bash tools/simulate.sh $out/files.f scan_shift_tb -nospecify --seed 1 > $out/sim.log 2>&1
 status=$?
-grep -E "^chain|SCAN SHIFT|rror" $out/sim.log | head -20
-echo "scan shift: simulator exit $status, $(( $(date +%s) - start )) s, log $out/sim.log"
+grep -E "^chain [0-9]+: length|^SCAN SHIFT" $out/sim.log
+grep -m 10 -E "^(ERROR|Error)|error:" $out/sim.log
+end=$(date +%s)
+echo "scan shift: simulator exit $status, simulation $(( end - simulation_start )) s, all $(( end - start )) s, log $out/sim.log"
+
+# a chain passes when every bit after its length arrived
+short=$(sed -n 's/^chain \([0-9]*\): length [0-9]*, .*, \([0-9]*\) of \([0-9]*\) bits arrived$/\1 \2 \3/p' $out/sim.log |
+  awk '$2 != $3 { printf "%s%s", sep, $1; sep = " " }')
+summaries=$(grep -cE "^chain [0-9]+: length" $out/sim.log)
+chains=$(grep -c "^chain [0-9]*: [0-9]* flops" $out/chains.txt)
 
 passed=0
-[ $status -eq 0 ] && grep -q "^SCAN SHIFT PASS" $out/sim.log && passed=1
+[ $status -eq 0 ] && grep -q "^SCAN SHIFT PASS" $out/sim.log && [ "$summaries" -eq "$chains" ] && [ -z "$short" ] && passed=1
 if [ $expect = pass ]; then
-  [ $passed -eq 1 ] && { echo "scan shift: PASS"; exit 0; }
-  echo "scan shift: FAIL"
+  [ $passed -eq 1 ] && { echo "scan shift: PASS ($chains chains)"; exit 0; }
+  echo "scan shift: FAIL${short:+ (chains $short)}"
   exit 1
 fi
-[ $passed -eq 0 ] && [ $status -ne 0 ] && { echo "scan shift self-test: PASS (the cut chain fails)"; exit 0; }
-echo "scan shift self-test: FAIL (the cut chain was not caught)"
+
+# the self-test passes only if the cut chain fails and every other one still shifts
+if [ $passed -eq 0 ] && [ $status -ne 0 ] && [ "$summaries" -eq "$chains" ] && [ "$short" = "$cut_chain" ]; then
+  echo "scan shift self-test: PASS (chain $cut_chain, cut, fails and the other $((chains - 1)) pass)"
+  exit 0
+fi
+echo "scan shift self-test: FAIL (failing chains: ${short:-none}, expected $cut_chain alone)"
 exit 1

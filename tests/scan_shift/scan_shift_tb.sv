@@ -8,18 +8,20 @@ module scan_shift_tb;
   localparam int CYCLES = MAX_LENGTH + 64;
 
   logic              clk = 1'b0;
+  logic              rst_n = 1'b0;
   logic              test_mode = 1'b1;
   logic              scan_en = 1'b1;
-  logic [CHAINS-1:0] scan_in = '0;
+  logic [CHAINS-1:0] scan_in = 'x;
   wire  [CHAINS-1:0] scan_out;
 
-  // functional inputs float: the shift path must not depend on them
+  // functional inputs and the reference clock float: the shift path must not depend on them
   `SCAN_TOP dut (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .scan_en   (scan_en),
-    .scan_in   (scan_in),
-    .scan_out  (scan_out)
+    .`SCAN_CLOCK (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
   );
 
   bit pattern [CHAINS][CYCLES];
@@ -34,6 +36,10 @@ module scan_shift_tb;
         pattern[c][t] = 1'($urandom);
       end
     end
+
+    // test_mode may change only while rst_n is low
+    #20 rst_n = 1'b1;
+    #20;
 
     // after edge k, scan_out carries the bit shifted in at edge k - LENGTH + 1
     for (int k = 1; k <= CYCLES; k++) begin
