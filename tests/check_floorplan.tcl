@@ -32,12 +32,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# utilization: the outline is sized for the target after the scan swap; placement repair adds its buffers
+# utilization: the outline is sized for the target in the routed partition, whose repair, hold cells and clock
+# tree add up to five points after placement; the routed figure is held to the target by the target check
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 set target $::env(CORE_UTILIZATION)
-check utilization [expr {$utilization >= $target - 1 && $utilization <= $target + 6}] \
-  [format "%.1f%% of a %.1f x %.1f um core (target %s%%, at most 6 points of repair)" \
+check utilization [expr {$utilization >= $target - 5 && $utilization <= $target + 1}] \
+  [format "%.1f%% of a %.1f x %.1f um core (target %s%% when routed, up to 5 points below it when placed)" \
     $utilization [microns [$core dx]] [microns [$core dy]] $target]
 
 # macros: inside the core, the tall memories on the north edge, pin edges across a channel from another pin edge

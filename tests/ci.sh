@@ -41,8 +41,8 @@ step_fails() {
 }
 
 # sources and bench
-step function-partition signoff run signoff/input_scheduler.toml --only lock,design,bench,mutants --out build/ci/signoff-input_scheduler
-step function-top signoff run signoff/pigfish_arb.toml --only lock,design,bench,mutants --out build/ci/signoff-pigfish_arb
+step function-partition signoff run signoff/input_scheduler.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-input_scheduler
+step function-top signoff run signoff/pigfish_arb.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-pigfish_arb
 
 # partition through global placement, then its floorplan and scan targets
 step place-partition make input_scheduler-place
