@@ -99,3 +99,13 @@ and the fix.
      - 0
      - 268.76 x 334.80
      - :doc:`t6_top_routed_eco`
+   * - T8
+     - pigfish_arb
+     - finish, GDS; sign-off DRC failed in the partitions' memory rails
+     - +76.7 (sign-off +94.5)
+     - 0
+     - +6.6 (sign-off +4.5)
+     - 3 edges
+     - 0
+     - 275.67 x 344.52
+     - :doc:`t8_top_pin_tracks`
