@@ -99,6 +99,16 @@ and the fix.
      - 0
      - 268.76 x 334.80
      - :doc:`t6_top_routed_eco`
+   * - T7
+     - pigfish_arb
+     - finish, GDS; static IR reworked
+     - +79.3 (sign-off +95.5)
+     - 0
+     - +7.3 (sign-off +3.2)
+     - 7 edges
+     - 0
+     - 275.67 x 344.52
+     - :doc:`t7_top_ir`
    * - T8
      - pigfish_arb
      - finish, GDS; sign-off DRC failed in the partitions' memory rails

@@ -39,9 +39,12 @@ $(T)/%: export TAP_DISTANCE := 25
 # power grid and bumps
 $(T)/%: export BUMP_PITCH := 50
 $(T)/%: export BUMP_PAD := 16
-$(T)/%: export MESH_WIDTH := 1.6
-$(T)/%: export M8_PITCH := 12
-$(T)/%: export M9_PITCH := 10
+$(T)/%: export M5_WIDTH := 0.12
+$(T)/%: export M5_PITCH := 5.4
+$(T)/%: export M8_WIDTH := 2.0
+$(T)/%: export M8_PITCH := 6
+$(T)/%: export M9_WIDTH := 1.5
+$(T)/%: export M9_PITCH := 5
 
 # pins
 $(T)/%: export BUS_PIN_PITCH := 0.256
@@ -121,7 +124,7 @@ endef
 $(eval $(call top_stage,2_floorplan,$(T)/1_synth.v,flow/top/floorplan.tcl,0,EDGE_STRIP CHANNEL SPINE_WIDTH))
 $(eval $(call top_stage,3_scan,$(T)/2_floorplan.odb,flow/common/scan_swap.tcl,0,SCAN_CLOCK))
 $(eval $(call top_stage,4_macros,$(T)/3_scan.odb,flow/top/macros.tcl,0,EDGE_STRIP CHANNEL PARTITION_HALO PLL_HALO TAP_CELL TAP_DISTANCE))
-$(eval $(call top_stage,5_grid,$(T)/4_macros.odb,flow/top/grid.tcl,0,BUMP_PITCH BUMP_PAD MESH_WIDTH M8_PITCH M9_PITCH PLL_HALO))
+$(eval $(call top_stage,5_grid,$(T)/4_macros.odb,flow/top/grid.tcl,0,BUMP_PITCH BUMP_PAD M5_WIDTH M5_PITCH M8_WIDTH M8_PITCH M9_WIDTH M9_PITCH PLL_HALO))
 $(eval $(call top_stage,6_pins,$(T)/5_grid.odb,flow/top/pins.tcl,0,BUS_PIN_PITCH SOUTH_PIN_PITCH))
 $(eval $(call top_stage,7_gplace,$(T)/6_pins.odb,flow/top/place.tcl,0,PLACE_DENSITY MATCHER_HEIGHT STATION_DEPTH PARTITION_HALO PLL_HALO))
 $(eval $(call top_stage,8_stitch,$(T)/7_gplace.odb,flow/common/scan_stitch.tcl,0,SCAN_CHAINS SCAN_FIRST_PORT))

@@ -46,7 +46,7 @@ def is_scan_flop(cell):
 
 
 def is_buffer(cell):
-    return cell.startswith(("BUF", "HB", "INV"))
+    return cell.startswith(("BUF", "HB", "INV", "CKINV"))
 
 
 def read_netlists(paths):
@@ -108,7 +108,7 @@ def next_stages(module, modules, net, ends):
             elif cell in modules and pin.startswith("scan_in["):
                 found.append(("block", name, pin, inversions))
             elif is_buffer(cell) and pin == "A" and "Y" in pins:
-                stack.append((pins["Y"], inversions + cell.startswith("INV")))
+                stack.append((pins["Y"], inversions + cell.startswith(("INV", "CKINV"))))
     return found
 
 
