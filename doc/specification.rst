@@ -455,8 +455,10 @@ Test modes and scan
 
 Every core-domain flop of the scheduling logic and of the bus stations is on a
 scan chain. Each partition has four chains of 565 and 566 flops. The spine has
-four chains, cut from its flops in equal shares, whose lengths the top-level
-flow reports when it stitches them. The top brings all 36 to its own ports,
+four chains of 364 and 365 flops, cut from its 1,458 scan flops in equal shares
+(run T5). The 36 chains are therefore not balanced within the plan's 10%,
+because the shortest is 35.7% under the longest, and no number of spine chains
+brings these flops within 10%. The top brings all 36 to its own ports,
 partition k on ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` and the spine on
 bits 35:32. The kit's scan flop has an inverted output only, so every stage of
 a chain inverts. A chain of odd length therefore ends in an inverter, and every
@@ -942,31 +944,38 @@ in run P1. No logic was added or removed to reach these counts.
      - Planned now
    * - ``input_scheduler``
      - 22,000 cells
-     - 11,302 cells after synthesis (2,262 flops, 24 clock gates) and its six
-       memories, 13,256 cells placed and routed (run P1)
-     - about 13,300 cells
+     - 11,310 cells after synthesis (2,262 flops, 24 clock gates) and its six
+       memories, 13,951 cells placed and routed (run S1)
+     - about 14,000 cells
    * - Spine
      - 13,000 cells
-     - about 4,400 cells after synthesis, 1,088 of them bus-station flops
-     - about 4,400 cells and the top level's repair buffers
+     - 4,403 cells after synthesis, 1,088 of them bus-station flops, and
+       about 9,500 placed with the tree, scan and repair cells (run S2)
+     - about 9,500 cells
 
-The whole block is therefore planned at about 112,000 placed standard cells,
-eight partitions of 13,256 cells and the top level's own cells, instead of
+The whole block is therefore planned at about 121,000 placed standard cells,
+eight partitions of 13,951 cells and the top level's own cells, instead of
 189,000.
 The 48 memories and the PLL are unchanged. The cell ceilings of 44,000 for a
 partition and 26,000 for the top level still hold.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 05ca51c. A later change needs a reason from a
+report, a review or a failing test.
 
 Floorplan
 ---------
 
 The die holds two columns of four partitions around a central spine, about 4:5
 in width to height. Both outlines are derived from the synthesized size, the
-partition's in run P1 and the top level's in run T2.
+partition's in run S1 and the top level's in run T7.
 
 Partitions
 ~~~~~~~~~~
 
-.. list-table:: Partition outline (run P1)
+.. list-table:: Partition outline (run S1)
    :header-rows: 1
    :widths: 30 50 20
 
@@ -976,13 +985,18 @@ Partitions
    * - Memories
      - 2 x (16.72 x 42) + 8.36 x 42 + 3 x (6.08 x 16.8) um2
      - 2,062 um2
+   * - Cells after synthesis
+     - cells with their scan twins
+     - 1,724 um2
+   * - Routed cells
+     - 1,724 um2 x 1.15 for repair, hold cells and the clock tree
+     - 1,983 um2
    * - Area at 53%
-     - (1,721 um2 of cells with their scan twins + 2,062 um2 of memories +
-       56 um2 of taps) / 0.53
-     - 7,245 um2
+     - (1,983 um2 of cells + 2,062 um2 of memories + 58 um2 of taps) / 0.53
+     - 7,742 um2
    * - Core at the plan's aspect of 110:84
-     - width sqrt(7,245 x 110 / 84) um, height 7,245 um2 / width
-     - 97.4 x 74.4 um
+     - width sqrt(7,742 x 110 / 84) um, height 7,742 um2 / width
+     - 100.7 x 76.9 um
    * - North edge
      - 16.72 + 9.6 + 16.72 + 8.36 + 18.3 + 6.08 um of memories and pin
        channels, 2 um halo, 14 um of rows beside them
@@ -992,15 +1006,18 @@ Partitions
        grant pins x 0.096 um (two M4 tracks)
      - at least 68.3 um
    * - Core
-     - 97.4 x 74.4 um rounded up to the site and row grid
-     - 97.63 x 74.52 um
+     - 100.7 x 76.9 um rounded up to the site and row grid
+     - 101.088 x 76.950 um
    * - Die
      - core + 2 x 0.864 um by core + 2 x 1.08 um
-     - 99.36 x 76.68 um
+     - 102.816 x 79.110 um
 
 Utilization counts standard cells, taps and macros over the partition core. The
 area sets the outline, because the memory row and the port pins both fit within
-it.
+it. The target holds for the routed partition, so the synthesized cells are
+scaled by the growth expected from layout. In run S1 the routed cells grew
+13.9%, not 15%, and utilization came out at 51.98% against the 53% target. A
+growth figure of 1.14 would land the derivation on 53%.
 
 Partition pins are on M4. The request and grant pins lie on the west edge,
 which is the port edge, below descriptor memory 0 in port and bit order. The
@@ -1021,7 +1038,7 @@ rows and as M5 straps, which are the partition's supply pins.
 Top level
 ~~~~~~~~~
 
-.. list-table:: Top outline (run T2)
+.. list-table:: Top outline (run T7)
    :header-rows: 1
    :widths: 30 50 20
 
@@ -1029,28 +1046,30 @@ Top level
      - Derivation
      - Value
    * - Spine width
-     - PLL 30 um + 2 x 4 um halo + about 2 x 11 um beside it
-     - 60.05 um
+     - PLL 30 um + 2 x 4 um halo + 2 x 11 um beside it
+     - 60.0 um
    * - Die width
-     - 2 x 5 um port strips + 2 x 99.36 um partitions + 60.05 um spine
-     - 268.758 um
+     - 2 x 5 um port strips + 2 x 102.816 um partitions + 60.0 um spine,
+       275.632 um rounded up to the site grid
+     - 275.670 um
    * - Die height
-     - 2 x 5 um strips + 4 x 76.68 um partitions + 3 channels of about 6 um
-     - 334.800 um
+     - 2 x 5 um strips + 4 x 79.110 um partitions + 3 channels of 6.0 um,
+       344.44 um rounded up to the row grid
+     - 344.520 um
    * - Aspect
-     - 268.758 / 334.800
-     - 0.80 (4:5)
+     - 275.670 / 344.520
+     - 0.800 (4:5)
    * - Channels between partition rows
      - limit 12 um
-     - about 6 um
+     - 6.0 um
 
 The 5 um strips along the west and east edges hold the top level's port
 buffers, and those along the south and north edges its pin rows. The spine
 width is set by the PLL with its halo. The spine's cells fill only a small part
 of its area.
 
-``u_pll`` sits at the die centre in the spine, with its centre at (134.376,
-167.424), a 4 um placement blockage around it and a routing blockage on M1 to
+``u_pll`` sits at the die centre in the spine, with its centre at (137.832,
+172.272), a 4 um placement blockage around it and a routing blockage on M1 to
 M7 over it. The matcher is placed in a 50 um region just north of the PLL
 halo, under the core bumps of the next row north. Bus station 1 is placed in a
 40 um band south of the PLL halo and station 2 in a 40 um band north of the
@@ -1084,31 +1103,80 @@ Power
 
 The top level routes signals on M1 to M7 and distributes power on M8 and M9
 from a bump grid of VDD and VSS at 50 um pitch, fed into the partitions' M5
-straps through via stacks. The M8 straps are 1.6 um wide, with VDD and VSS
-alternating every 6 um. The M9 straps are 1.6 um wide and alternate every 5 um,
-so two straps of each net lie under every 16 um pad. The IR analysis feeds each
-bump over its whole pad, not at one point.
+straps through via stacks.
+
+.. list-table:: Top power grid (run T7)
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Layer
+     - Straps
+   * - M9
+     - 1.5 um wide, VDD and VSS alternating every 2.5 um, three straps of
+       each net under every 16 um pad
+   * - M8
+     - 2.0 um wide, VDD and VSS alternating every 3 um, VSS on every PLL row
+   * - M5 in the spine
+     - 0.12 um wide, VDD and VSS alternating every 2.7 um
+   * - M5 to M8 stacks
+     - Cuts 0.09 by 0.08 um apart, at most seven rows
+
+The IR analysis feeds a point every 1.5 um along each strap that lies wholly
+under a pad.
 
 ``quadrant_pll`` has its own supply ``VDD_PLL`` at core voltage. Two bumps cannot
 both lie over a 30 x 24 um macro on a 50 um grid, because its diagonal is 38 um
 (the design review, finding DR-9). The grid is therefore anchored on the PLL
 centre, which lies midway between two sites of one row, 25 um from each. Those
-two sites, at (109.376, 167.424) and (159.376, 167.424), 10 um outside the
-PLL's west and east edges, are the ``VDD_PLL`` bumps. ``VDD_PLL`` has four M9
-straps under each of its pads and two M8 straps over the PLL to its pins. No
-core strap crosses the PLL below M8.
+two sites, at (112.832, 172.272) and (162.832, 172.272), 10 um outside the
+PLL's west and east edges, are the ``VDD_PLL`` bumps. ``VDD_PLL`` takes the six
+M9 straps under each of its pads, two M9 straps over the middle of the PLL and
+the M8 straps on the PLL's ``VDD_PLL`` rows from pad to pad. Core VDD and VSS
+M8 straps cross the PLL's band beside it. No core strap crosses the PLL below
+M8.
 
-The 42 sites lie at x = 9.376, 59.376, 109.376, 159.376, 209.376 and 259.376
-um and y = 17.424, 67.424, 117.424, 167.424, 217.424, 267.424 and 317.424 um.
+The 42 sites lie at x = 12.832, 62.832, 112.832, 162.832, 212.832 and 262.832
+um and y = 22.272, 72.272, 122.272, 172.272, 222.272, 272.272 and 322.272 um.
 Apart from the two ``VDD_PLL`` sites they alternate between VDD and VSS in both
 directions, with VDD on the south-west site.
 
 The static IR-drop limit of 2% per rail is shared between the levels, because
-their drops add. A partition has 0.4% and the top 1.6%, which at the slow-corner
-supply of 0.63 V are 2.5 mV and 10.1 mV. ``VDD_PLL`` has the top's 1.6%. The PLL
-draws 3 mW, about 4.8 mA at 0.63 V, so the path from its two bumps to its pins
-may have at most about 2.1 ohm. The IR analysis reports the core drop at the
-matcher and the ``VDD_PLL`` drop.
+their drops add. The IR analysis runs at the typical corner of 0.7 V. A
+partition has 0.4% and the top 1.6%, which are 2.8 mV and 11.2 mV.
+``VDD_PLL`` has the top's 1.6%. The PLL draws 3 mW, about 4.3 mA at 0.7 V, so
+the path from its two bumps to its pins may have at most about 2.6 ohm. The IR
+analysis reports the core drop at the matcher and the ``VDD_PLL`` drop. In run
+T7 every partition is counted with the 31.92 mW of its own run, 265.7 mW in
+all.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+   :widths: 35 20 20 25
+
+   * - Rail
+     - Drop
+     - Limit
+     - Run
+   * - VDD
+     - 1.35%
+     - 1.6%
+     - T7
+   * - VSS
+     - 1.40%
+     - 1.6%
+     - T7
+   * - ``VDD_PLL``
+     - 0.61%
+     - 1.6%
+     - T7
+   * - Matcher, VDD and VSS
+     - 0.75% and 0.94%
+     - 1.6%
+     - T7
+   * - Partition
+     - 0.15%
+     - 0.4%
+     - S1
 
 .. list-table:: Macro power
    :header-rows: 1
