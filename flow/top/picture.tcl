@@ -9,4 +9,8 @@ set hidden {}
 foreach control {Nets/Power Nets/Ground} {
   lappend hidden -display_option [list $control false]
 }
-save_image -resolution 0.25 {*}$hidden $::env(IMAGE)
+set resolution 0.25
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution {*}$hidden $::env(IMAGE)

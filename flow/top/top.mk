@@ -212,3 +212,8 @@ top-check-bad: $(T)/9_placed.odb
 top-clean:
 	rm -rf $(T)/synth $(T)/stamps $(T)/logs $(T)/reports $(T)/views $(T)/*.odb $(T)/*.def $(T)/*.v $(T)/*.spef \
 	  $(T)/*.gds $(T)/*.lyt $(T)/*.sdc
+
+# the README's picture of the routed top, committed with this rule as its generator
+layout-picture: $(T)/final.def
+	DEF=$(T)/final.def IMAGE=doc/layout.png RESOLUTION=0.6 MACRO_LEFS="views/quadrant_pll.lef $(PARTITION_LEF)" \
+	  $(call picture,flow/top/picture.tcl,$(T)/logs/layout_picture.log)

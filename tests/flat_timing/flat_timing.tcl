@@ -61,7 +61,7 @@ foreach line [split $annotation \n] {
     } else {
       set net [get_nets -quiet $name]
     }
-    if {$net eq ""} continue
+    if {$net eq "" || $net eq "NULL"} continue
     set pins [$net connected_pin_iterator]
     while {[$pins has_next]} {
       if {[[$pins next] is_load]} {
