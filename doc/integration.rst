@@ -28,7 +28,8 @@ Clocks
      - out
      - The core clock taken from the block's clock tree, on the south edge.
        The line-card and crossbar interface registers outside the block are
-       clocked from it, and every port budget below refers to it. Its
+       clocked from it. It leaves the tree at its root, so it runs ahead of
+       the port registers by the tree's insertion delay (below). Its
        frequency follows the PLL settings, from 312.5 MHz to 830.078 MHz, and
        it is undefined while the PLL relocks. In ``shift`` mode it carries
        ``scan_clk``.
@@ -65,7 +66,11 @@ Port budgets
 ------------
 
 Each budget is the part of the clock period that the chip uses outside the
-port, measured against ``core_clk_out``.
+port. It counts from the mean arrival of the core clock at the block's own
+port registers, as the constraints and the timing model give it. That mean lies
+about 0.54 ns after the edge at ``core_clk_out`` at the slow corner (run S2,
+insertion delay of the top's tree), so the chip's clock to its interface
+registers must carry the same delay for the budgets to hold.
 
 .. list-table::
    :header-rows: 1
