@@ -18,12 +18,12 @@ Both worst points lie in the PLL's band. The cells beside the PLL, in the 10 um 
 the partitions, sit under the ``VDD_PLL`` pads. There the M9 straps are ``VDD_PLL``, and the core M8 straps
 that fell on the PLL's ``VDD_PLL`` rows were cut from pad to pad, so no VDD strap above M5 crossed the east
 strip between y = 147 and 181 um. Its cells drew their current through 0.12 um M5 straps, about 3.9 ohm/um,
-over up to 30 um:
+over up to 30 um. The current map shows the busiest M5 segments there and in the west strip:
 
 .. code-block:: text
 
-   M5,158.364,150.930 ... M5,158.364,183.870   max 0.445 mA   (east strip, VDD)
-   M5,109.540,120.150 ... M5,109.540,200.070   max 0.453 mA   (west strip, VDD)
+   M5,158.3640,164.9700,M5,158.3640,165.5100,4.445e-04
+   M5,109.5400,147.1500,M5,109.5400,147.6900,4.530e-04
 
 The PLL draws 4.3 mA from VSS. Its VSS rows on M8 reached the mesh through a single M9 strap, because the
 core M8 straps stopped 7 um short of the PLL and the two core M9 VSS straps over it were cut beside the
@@ -31,8 +31,8 @@ core M8 straps stopped 7 um short of the PLL and the two core M9 VSS straps over
 offset from the core origin to a strap's centre, not from the die origin to its edge.
 
 Away from the PLL the spine read 5 to 9 mV. Rails ran up to 8 um to the next M5 strap of their net (M5 every
-10.8 um), the M8 and M9 straps covered 27% and 32% of their layers, and each bump fed four 1.6 um squares on each
-of its two straps.
+10.8 um), the M8 and M9 straps covered 27% and 32% of their layers, and each bump fed four 1.6 um squares on
+each of its two straps.
 
 While this ran, the partition grew to 102.816 x 79.11 um, and the top with it to 275.67 x 344.52 um. The
 partition's own sign-off report now matches its GDS, so sign-off counts each copy with the 31.92 mW of that
@@ -133,14 +133,15 @@ netlist by name.
      - about 10 mW
      - 265.7 mW
 
-The 1.2% aim is met without the partitions' power and missed with it. At 2.8 W/mm2, each of the 20 bumps
-of a rail carries about 19 mA, and the drop is spread over the mesh. Halving one layer's resistance at a time
-in the analysis of the placed layout moved VDD from 1.34% to 1.11% (M9), 1.14% (M8) and 1.08% (M5), and a third of the via
-resistance gave 1.26% (V5 to V7) and 1.29% (V8). M8 and M9 are at their densest legal straps already. Much of
-the M5 share lies in the partitions' own straps: the analysis feeds each partition pin's share, about 1 mA, at
-the pin's centre, and joins it to the pin's stacks along the strap, so the worst VSS pin of ``u_sched_4`` takes
-0.5 mA over 1.4 um of its 0.216 um strap (1.5 mV). Wider M5 straps in the spine (0.216 um) brought the
-case without partitions to 0.51% and 0.62% but left the figures with them unchanged, and were not kept.
+The 1.2% aim is met without the partitions' power and missed with it. At 2.8 W/mm2, each of the 20 bumps of a
+rail carries about 19 mA, and the drop is spread over the mesh. In the analysis of the placed layout, halving
+one layer's resistance at a time moved VDD from 1.34% to 1.11% (M9), 1.14% (M8) and 1.08% (M5), and a third of
+the via resistance gave 1.26% (V5 to V7) and 1.29% (V8). M8 is at its densest legal straps, and M9 within a
+tenth of it. Much of the M5 share lies in the partitions' own straps: the analysis feeds each partition pin's
+share, about 1 mA, at the pin's centre, and joins it to the pin's stacks along the strap, so the worst VSS pin
+of ``u_sched_4`` takes 0.5 mA over 1.4 um of its 0.216 um strap (1.5 mV). Wider M5 straps in the spine (0.216
+um) brought the case without partitions to 0.51% and 0.62% but left the figures with them unchanged, and were
+not kept.
 
 Timing and routing
 ------------------
@@ -187,9 +188,7 @@ Open points
 The top stays at 1.35% and 1.40% with the partitions' power. The 1.6% share holds, but the 1.2% aim does not.
 The stacks could take two or three arrays each along the 2 um M8 straps, for about 0.1%.
 
-The specification's Power section still gives T6's strap widths, the two ``VDD_PLL`` M9 straps over the
-PLL and the bump sites of the old outline.
-
-DRC was run on windows around the grid's stacks, the band and the partitions' register-file straps, and
-found no judged marker on M5 to M9 outside the partitions' own M4.W.3 (T8). Sign-off's sampled DRC of the
-whole top was not complete when this was written. LVS and the remaining sign-off groups were not run.
+Sign-off's DRC (``--only drc``, 196 of the die's 980 windows) fails only on the via plates of the partitions'
+memory rails, with the counts of T8 (M4.S.2 16, M4.W.3 3,090). The grid's V6.S.1-2-3, M6.W.2 and M6.W.3
+markers of T8 (73,977, 839 and 16) are gone, and no M7.W.3 marker appears. It took 32 min 39 s with four
+cores. LVS and the remaining sign-off groups were not run here.
