@@ -119,3 +119,23 @@ and the fix.
      - 0
      - 275.67 x 344.52
      - :doc:`t8_top_pin_tracks`
+   * - S1
+     - input_scheduler
+     - whole sign-off: OPEN (mutants)
+     - +53.5
+     - 0
+     - +6.5
+     - not read
+     - 0
+     - 102.82 x 79.11
+     - :doc:`s1_partition_signoff`
+   * - S2
+     - pigfish_arb
+     - whole sign-off: FAIL (gatesim, two DRC rules)
+     - +95.5
+     - 0
+     - +3.2
+     - 7 edges
+     - 0 (router); 3,106 deck markers
+     - 275.67 x 344.52
+     - :doc:`s2_top_signoff`
