@@ -28,7 +28,7 @@ and the fix.
      - 13 tiles
      - 0
      - 99.36 x 76.68
-     - :doc:`p1_partition_first_layout`
+     - ``p1_partition_first_layout.rst``
    * - P2
      - input_scheduler
      - finish, views; grid reworked for IR
@@ -38,7 +38,7 @@ and the fix.
      - 40 edges
      - 0
      - 99.36 x 76.68
-     - :doc:`p2_partition_ir`
+     - ``p2_partition_ir.rst``
    * - T1
      - pigfish_arb
      - global route
@@ -48,7 +48,7 @@ and the fix.
      - not read
      - not run
      - 268.76 x 334.80
-     - :doc:`t1_top_bus_stations`
+     - ``t1_top_bus_stations.rst``
    * - T2
      - pigfish_arb
      - detailed route
@@ -58,7 +58,7 @@ and the fix.
      - not read
      - 0
      - 268.76 x 334.80
-     - :doc:`t1_top_bus_stations`
+     - ``t1_top_bus_stations.rst``
    * - T3
      - pigfish_arb
      - global route, trial on T2's tree
@@ -68,7 +68,7 @@ and the fix.
      - 4 edges
      - not run
      - 268.76 x 334.80
-     - :doc:`t3_top_clock_cells_crosstalk`
+     - ``t3_top_clock_cells_crosstalk.rst``
    * - T4
      - pigfish_arb
      - global route
@@ -78,7 +78,7 @@ and the fix.
      - 6 edges
      - not run
      - 268.76 x 334.80
-     - :doc:`t4_top_clock_tree`
+     - ``t4_top_clock_tree.rst``
    * - T5
      - pigfish_arb
      - finish; sign-off electrical failed
@@ -88,7 +88,7 @@ and the fix.
      - not read
      - 0
      - 268.76 x 334.80
-     - :doc:`t5_top_scan_hold`
+     - ``t5_top_scan_hold.rst``
    * - T6
      - pigfish_arb
      - finish, GDS, views
@@ -98,7 +98,7 @@ and the fix.
      - 14 edges
      - 0
      - 268.76 x 334.80
-     - :doc:`t6_top_routed_eco`
+     - ``t6_top_routed_eco.rst``
    * - T7
      - pigfish_arb
      - finish, GDS; static IR reworked
@@ -108,7 +108,7 @@ and the fix.
      - 7 edges
      - 0
      - 275.67 x 344.52
-     - :doc:`t7_top_ir`
+     - ``t7_top_ir.rst``
    * - T8
      - pigfish_arb
      - finish, GDS; sign-off DRC failed in the partitions' memory rails
@@ -118,7 +118,7 @@ and the fix.
      - 3 edges
      - 0
      - 275.67 x 344.52
-     - :doc:`t8_top_pin_tracks`
+     - ``t8_top_pin_tracks.rst``
    * - S1
      - input_scheduler
      - whole sign-off: OPEN (mutants)
@@ -128,7 +128,7 @@ and the fix.
      - not read
      - 0
      - 102.82 x 79.11
-     - :doc:`s1_partition_signoff`
+     - ``s1_partition_signoff.rst``
    * - S2
      - pigfish_arb
      - whole sign-off: FAIL (gatesim, two DRC rules)
@@ -138,4 +138,4 @@ and the fix.
      - 7 edges
      - 0 (router); 3,106 deck markers
      - 275.67 x 344.52
-     - :doc:`s2_top_signoff`
+     - ``s2_top_signoff.rst``
