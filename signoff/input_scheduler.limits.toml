@@ -32,3 +32,8 @@ uncertainty_ns = [0.008, 0.036]
 macro_mw.fakeram_256x64 = 2.5
 macro_mw.fakeram7_256x32 = 1.5
 macro_mw.fakeregfile_32x46 = 0.6
+
+# outline at 53% utilization: 4,043 um2 of cells, taps and memories over a 7,630 um2 core, about 7,980 um2 of die
+[[goal]]
+figure = "die_area_um2"
+max = 8030.0

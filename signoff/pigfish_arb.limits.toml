@@ -82,6 +82,12 @@ load_ff = 5
 [power]
 macro_mw.quadrant_pll = 3.0
 
+# outline from partitions at 53% utilization: two columns of 101.8 x 78.4 um partitions around a 48 um spine,
+# with 6 um channels and 5 um edge strips, 273.7 x 341.5 um or about 93,500 um2
+[[goal]]
+figure = "die_area_um2"
+max = 94000.0
+
 # one complete 16-output matching per 16-cycle slot, measured by the sustained workload
 [[goal]]
 figure = "bench_grants_per_slot"
