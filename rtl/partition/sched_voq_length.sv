@@ -36,11 +36,20 @@ module sched_voq_length (
     end
   end
 
-  // assertions start once the reset has been seen, not from the power-up state
-  logic checks_armed = 1'b0;
+  // assertions start once a reset of eight cycles has been seen, never from the power-up state. The reset
+  // reaches this unit through three stages without a reset of their own (one in the spine, two here), so a
+  // random start can hold it low for up to three edges while other units still hold random state; eight
+  // edges low in a row include at least five of a real reset, which every unit sees at the same edges.
+  localparam logic [3:0] ARM_EDGES = 4'd8;
+  logic [3:0] reset_edges = 4'd0;
+  logic       checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!reset_n)
+    if (reset_n)
+      reset_edges <= 4'd0;
+    else if (reset_edges != ARM_EDGES)
+      reset_edges <= reset_edges + 4'd1;
+    if (!reset_n && reset_edges >= ARM_EDGES - 4'd1)
       checks_armed <= 1'b1;
   end
 
