@@ -127,16 +127,22 @@ set taps 0
 
 # the target holds for the routed partition: repair, hold cells and the clock tree add to the synthesized cells
 set cell_area [expr {$cell_area * $::env(CELL_GROWTH)}]
+set least_width [expr {$row_width + $halo + $lanes}]
+set least_height [expr {max($tallest + $halo + $lanes, $descriptor_height + $halo + 2 + $port_pins * $pin_pitch)}]
 for {set pass 0} {$pass < 2} {incr pass} {
   set area [expr {($cell_area + $macro_area + $taps * $tap_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
   set width [expr {sqrt($area * $::env(ASPECT_WIDTH) / double($::env(ASPECT_HEIGHT)))}]
-  set width [expr {max($width, $row_width + $halo + $lanes)}]
-  set height [expr {max($area / $width, max($tallest + $halo + $lanes, $descriptor_height + $halo + 2 + $port_pins * $pin_pitch))}]
+  set width [expr {max($width, $least_width)}]
+  set height [expr {max($area / $width, $least_height)}]
   set rows [expr {int($height / $row_height)}]
   set taps [expr {$rows * (ceil($width / $::env(TAP_DISTANCE)) + 4)}]
 }
-set die_width [expr {ceil(($width + 2 * $margin_x) / 0.432) * 0.432}]
-set core_rows [expr {round(ceil($height / $row_height))}]
+
+# the die width steps by 0.432 um, a whole number of sites and M5 tracks, and the core by rows; where the area
+# sets a side it is rounded down, so that utilization lands at or just above the target rather than below it
+set width_steps [expr {max(floor(($width + 2 * $margin_x) / 0.432), ceil(($least_width + 2 * $margin_x) / 0.432))}]
+set die_width [expr {$width_steps * 0.432}]
+set core_rows [expr {round(max(floor($height / $row_height), ceil($least_height / $row_height)))}]
 set die_height [expr {$core_rows * $row_height + 2 * $margin_y}]
 set core [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site asap7sc7p5t

@@ -13,7 +13,7 @@ COMMON_SETTINGS := SIGNAL_LAYERS CLOCK_LAYERS DONT_USE_CELLS
 
 # floorplan
 $(P)/%: export CORE_UTILIZATION := 53
-$(P)/%: export CELL_GROWTH := 1.15
+$(P)/%: export CELL_GROWTH := 1.133
 $(P)/%: export ASPECT_WIDTH := 110
 $(P)/%: export ASPECT_HEIGHT := 84
 $(P)/%: export MACRO_HALO := 2
