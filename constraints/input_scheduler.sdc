@@ -67,12 +67,19 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 3400 [concat $port_outputs $spine_outputs $test_outputs]
   set_output_delay {*}$outside -min $hold_outside [concat $port_outputs $spine_outputs $test_outputs]
 } else {
-  # request, grant and scan pins: 600 ps at the block port and 100 ps for the top's port buffer,
+  # request and grant pins: 600 ps at the block port and 100 ps for the top's port buffer,
   # hold buffers and wire
-  set_input_delay {*}$outside -max 700 [concat $request_inputs $test_inputs]
-  set_input_delay {*}$outside -min $hold_outside [concat $request_inputs $test_inputs]
-  set_output_delay {*}$outside -max 700 [concat $port_outputs $test_outputs]
-  set_output_delay {*}$outside -min $hold_outside [concat $port_outputs $test_outputs]
+  set_input_delay {*}$outside -max 700 $request_inputs
+  set_input_delay {*}$outside -min $hold_outside $request_inputs
+  set_output_delay {*}$outside -max 700 $port_outputs
+  set_output_delay {*}$outside -min $hold_outside $port_outputs
+
+  # scan pins: 600 ps at the block's scan ports on the south edge and 240 ps for up to 340 um of buffered
+  # wire from there to a partition at the north end
+  set_input_delay {*}$outside -max 840 $test_inputs
+  set_input_delay {*}$outside -min $hold_outside $test_inputs
+  set_output_delay {*}$outside -max 840 $test_outputs
+  set_output_delay {*}$outside -min $hold_outside $test_outputs
 
   # spine interface: flops in the spine, up to 200 um of buffered wire away
   set_input_delay {*}$outside -max 540 $spine_inputs

@@ -34,7 +34,7 @@ sdc = ["constraints/input_scheduler.sdc"]
 
 # port budgets of the partition, derived from the top's in the specification
 
-# request, grant and scan pins: 600 ps at the block port and 100 ps of top-level buffer and wire
+# request and grant pins: 600 ps at the block port and 100 ps of top-level buffer and wire
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
@@ -50,11 +50,13 @@ output_ns = [0.0, 0.7]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# scan pins: 600 ps at the block's scan ports on the south edge and 240 ps of buffered wire up to the
+# partitions at the north end
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.7]
-output_ns = [0.0, 0.7]
+input_ns = [0.0, 0.84]
+output_ns = [0.0, 0.84]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
