@@ -18,6 +18,7 @@ def damage(inputs, folder):
                           for level, path in inputs["reports"].items()}
     damaged["flat"] = flat(inputs["flat"], folder / "flat")
     damaged["ir"] = ir(inputs["ir"], folder / "ir")
+    damaged["chains"] = chains(inputs["chains"], folder / "scan_chains_all.txt")
     return damaged
 
 
@@ -129,4 +130,20 @@ def ir(source, target):
         else:
             text = header + row
         (target / name).write_text(text)
+    return target
+
+
+def chains(source, target):
+    # the spine's flops all on its first chain
+    if Path(source).is_file():
+        lines = Path(source).read_text().splitlines()
+    else:
+        lines = ["port\tflops\tchain"] + [f"{k}\t566\tu_sched_{k // 4} chain {k % 4}" for k in range(32)]
+        lines += [f"{k}\t365\tspine" for k in range(32, 36)]
+    rows = [line.split("\t") for line in lines[1:] if line[:1].isdigit()]
+    spine = [row for row in rows if row[2] == "spine"]
+    total = sum(int(row[1]) for row in spine)
+    for row in spine:
+        row[1] = str(total if row is spine[0] else 0)
+    target.write_text("\n".join([lines[0]] + ["\t".join(row) for row in rows]) + "\n")
     return target

@@ -21,6 +21,8 @@ SLVT_PCT = 35.0
 UTILIZATION_PCT = (52.0, 54.0)
 ASPECT = (0.75, 0.85)
 CHANNEL_UM = 12.0
+# shift time follows the longest chain, which stays within 10% of the mean over all chains
+CHAIN_OVER_MEAN_PCT = 10.0
 # the specification gives no skew; this is the bound that both levels' trees are built to, and it also holds
 # between the levels
 SKEW_PS = 30.0
@@ -347,6 +349,24 @@ def check_utilization(checks, partition, lef):
                  f"({low:g} to {high:g}%)")
 
 
+def check_chains(checks, path):
+    lengths = {}
+    for line in read_text(path).splitlines()[1:]:
+        fields = line.split("\t")
+        if len(fields) == 3 and fields[0].isdigit():
+            lengths[int(fields[0])] = int(fields[1])
+        elif not line.startswith("chains "):
+            raise Missing(f"{path} has an unread line: {line!r}")
+    if not lengths:
+        raise Missing(f"{path} lists no chains")
+    mean = sum(lengths.values()) / len(lengths)
+    port, longest = max(lengths.items(), key=lambda item: item[1])
+    over = 100 * (longest - mean) / mean
+    checks.judge("scan_chains/top", over <= CHAIN_OVER_MEAN_PCT,
+                 f"longest of {len(lengths)} chains {longest} flops at port {port}, {over:.1f}% over the mean of "
+                 f"{mean:.1f} (at most {CHAIN_OVER_MEAN_PCT:g}%)")
+
+
 def partition_boxes(top, lef):
     boxes = {}
     for name, (master, x, y, orient) in top["components"].items():
@@ -670,6 +690,7 @@ def main():
         "ir": signoff / TOP / "ir",
         "top_config": f"signoff/{TOP}.toml",
         "limits": f"signoff/{TOP}.limits.toml",
+        "chains": Path(f"build/{TOP}/reports/scan_chains_all.txt"),
     }
     if arguments.self_test:
         return self_test(inputs, lef)
@@ -703,6 +724,7 @@ def run_checks(inputs, lef):
     checks.run("utilization/partition", check_utilization, checks, partition, lef)
     checks.run("outline/top", check_outline, checks, top)
     checks.run("channels/top", check_channels, checks, top, lef)
+    checks.run("scan_chains/top", check_chains, checks, inputs["chains"])
     layouts = {"partition": inputs["partition_def"], "top": inputs["top_def"]}
     check_clocks(checks, inputs["reports"], layouts, inputs["flat"])
     checks.run("pll_halo/top", check_pll_halo, checks, top, lef)
