@@ -977,7 +977,7 @@ partition's in run S1 and the top level's in run T7.
 Partitions
 ~~~~~~~~~~
 
-.. list-table:: Partition outline (run S1)
+.. list-table:: Partition outline (run P4)
    :header-rows: 1
    :widths: 30 50 20
 
@@ -991,14 +991,14 @@ Partitions
      - cells with their scan twins
      - 1,724 um2
    * - Routed cells
-     - 1,724 um2 x 1.15 for repair, hold cells and the clock tree
-     - 1,983 um2
+     - 1,724 um2 x 1.133 for repair, hold cells and the clock tree
+     - 1,954 um2
    * - Area at 53%
-     - (1,983 um2 of cells + 2,062 um2 of memories + 58 um2 of taps) / 0.53
-     - 7,742 um2
+     - (1,954 um2 of cells + 2,062 um2 of memories + 58 um2 of taps) / 0.53
+     - 7,687 um2
    * - Core at the plan's aspect of 110:84
-     - width sqrt(7,742 x 110 / 84) um, height 7,742 um2 / width
-     - 100.7 x 76.9 um
+     - width sqrt(7,687 x 110 / 84) um, height 7,687 um2 / width
+     - 100.3 x 76.6 um
    * - North edge
      - 16.72 + 9.6 + 16.72 + 8.36 + 18.3 + 6.08 um of memories and pin
        channels, 2 um halo, 14 um of rows beside them
@@ -1008,18 +1008,19 @@ Partitions
        grant pins x 0.096 um (two M4 tracks)
      - at least 68.3 um
    * - Core
-     - 100.7 x 76.9 um rounded up to the site and row grid
-     - 101.088 x 76.950 um
+     - 100.3 x 76.6 um rounded down to 0.432 um steps of the die and to rows
+     - 100.224 x 76.410 um
    * - Die
      - core + 2 x 0.864 um by core + 2 x 1.08 um
-     - 102.816 x 79.110 um
+     - 101.952 x 78.570 um (8,010 um2)
 
 Utilization counts standard cells, taps and macros over the partition core. The
 area sets the outline, because the memory row and the port pins both fit within
 it. The target holds for the routed partition, so the synthesized cells are
-scaled by the growth expected from layout. In run S1 the routed cells grew
-13.9%, not 15%, and utilization came out at 51.98% against the 53% target. A
-growth figure of 1.14 would land the derivation on 53%.
+scaled by the growth measured from synthesis to the routed layout, 13.3% in run
+P3. The die width steps by 0.432 um, a whole number of sites and M5 tracks.
+Where the area sets a side, it is rounded down to its step, so utilization lands
+just above 53% rather than below it. The routed partition of run P4 is at 53.1%.
 
 Partition pins are on M4. The request and grant pins lie on the west edge,
 which is the port edge, below descriptor memory 0 in port and bit order. The
@@ -1040,7 +1041,7 @@ rows and as M5 straps, which are the partition's supply pins.
 Top level
 ~~~~~~~~~
 
-.. list-table:: Top outline (run T7)
+.. list-table:: Top outline (run T9)
    :header-rows: 1
    :widths: 30 50 20
 
@@ -1051,15 +1052,15 @@ Top level
      - PLL 30 um + 2 x 4 um halo + 2 x 11 um beside it
      - 60.0 um
    * - Die width
-     - 2 x 5 um port strips + 2 x 102.816 um partitions + 60.0 um spine,
-       275.632 um rounded up to the site grid
-     - 275.670 um
+     - 2 x 5 um port strips + 2 x 101.952 um partitions + 60.0 um spine,
+       273.904 um rounded up to the site grid
+     - 273.942 um
    * - Die height
-     - 2 x 5 um strips + 4 x 79.110 um partitions + 3 channels of 6.0 um,
-       344.44 um rounded up to the row grid
-     - 344.520 um
+     - 2 x 5 um strips + 4 x 78.570 um partitions + 3 channels of 6.0 um,
+       342.28 um rounded up to the row grid
+     - 342.360 um
    * - Aspect
-     - 275.670 / 344.520
+     - 273.942 / 342.360, die area 93,787 um2
      - 0.800 (4:5)
    * - Channels between partition rows
      - limit 12 um
@@ -1070,8 +1071,8 @@ buffers, and those along the south and north edges its pin rows. The spine
 width is set by the PLL with its halo. The spine's cells fill only a small part
 of its area.
 
-``u_pll`` sits at the die centre in the spine, with its centre at (137.832,
-172.272), a 4 um placement blockage around it and a routing blockage on M1 to
+``u_pll`` sits at the die centre in the spine, with its centre at (136.968,
+171.168), a 4 um placement blockage around it and a routing blockage on M1 to
 M7 over it. The matcher is placed in a 50 um region just north of the PLL
 halo, under the core bumps of the next row north. Bus station 1 is placed in a
 40 um band south of the PLL halo and station 2 in a 40 um band north of the
@@ -1130,15 +1131,16 @@ under a pad.
 both lie over a 30 x 24 um macro on a 50 um grid, because its diagonal is 38 um
 (the design review, finding DR-9). The grid is therefore anchored on the PLL
 centre, which lies midway between two sites of one row, 25 um from each. Those
-two sites, at (112.832, 172.272) and (162.832, 172.272), 10 um outside the
+two sites, at (111.968, 171.168) and (161.968, 171.168), 10 um outside the
 PLL's west and east edges, are the ``VDD_PLL`` bumps. ``VDD_PLL`` takes the six
 M9 straps under each of its pads, two M9 straps over the middle of the PLL and
 the M8 straps on the PLL's ``VDD_PLL`` rows from pad to pad. Core VDD and VSS
 M8 straps cross the PLL's band beside it. No core strap crosses the PLL below
 M8.
 
-The 42 sites lie at x = 12.832, 62.832, 112.832, 162.832, 212.832 and 262.832
-um and y = 22.272, 72.272, 122.272, 172.272, 222.272, 272.272 and 322.272 um.
+The 42 sites lie at x = 11.968, 61.968, 111.968, 161.968, 211.968 and 261.968
+um and y = 21.168, 71.168, 121.168, 171.168, 221.168, 271.168 and 321.168 um
+(run T9).
 Apart from the two ``VDD_PLL`` sites they alternate between VDD and VSS in both
 directions, with VDD on the south-west site.
 
