@@ -1,9 +1,9 @@
-P3: via plates on the partition's memory rails
-==============================================
+P5: via plates on the partition's memory rails
+===============================================
 
 The top's sign-off DRC failed M4.W.3 and M4.S.2 on the M4 plates of the vias that join the partition's M5
 straps to the memories' M4 supply rails (run T8). Each plate was 216 x 96 nm, four minimum widths high. At the
-top the memories are black boxes inside the hardened partition, so each plate stood alone there. P3 changes
+top the memories are black boxes inside the hardened partition, so each plate stood alone there. P5 changes
 the partition's grid so that every plate is legal on its own and still lies within its rail.
 
 Cause
@@ -89,7 +89,7 @@ edges before are T8's count, and the 288 gap markers of T8 are two for each of i
 
    * - Figure
      - Before
-     - P3
+     - P5
    * - M4.W.3 in the partition, memories empty
      - 3,966 edges (1,983 plates)
      - 0
@@ -125,9 +125,9 @@ The cuts and the drop at each memory's analysis point split as follows:
 
    * - Memory
      - Crossings, cuts before
-     - Crossings, cuts in P3
+     - Crossings, cuts in P5
      - VDD / VSS drop before (mV)
-     - VDD / VSS drop in P3 (mV)
+     - VDD / VSS drop in P5 (mV)
    * - descriptor memories (2)
      - 1,265, 2,530
      - 1,239, 1,239
