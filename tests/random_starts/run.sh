@@ -1,7 +1,12 @@
 #!/bin/bash
-# usage: tests/random_starts/run.sh [NETLIST.v|FOLDER]
+# usage: tests/random_starts/run.sh [--self-test] [NETLIST.v|FOLDER]
 set -u
-[ $# -le 1 ] || { echo "usage: $0 [NETLIST.v|FOLDER]"; exit 1; }
+expect=pass
+if [ "${1:-}" = --self-test ]; then
+  expect=fail
+  shift
+fi
+[ $# -le 1 ] || { echo "usage: $0 [--self-test] [NETLIST.v|FOLDER]"; exit 1; }
 
 # a folder stands for its final netlist
 netlist=${1:-}
@@ -11,6 +16,7 @@ netlist=${1:-}
 cd "$(dirname "$0")/../.."
 netlist=${netlist:-$PWD/build/pigfish_arb/final.v}
 out=build/random_starts
+[ $expect = fail ] && out=$out/self-test
 kit=${FLOW_HOME:-}/platforms/asap7/verilog
 jobs=4
 limit=600
@@ -25,13 +31,15 @@ verdict() {
 
 give_up() {
   echo "random starts: $1"
+  [ $expect = fail ] && verdict "SELF-TEST FAIL" "$1"
   verdict FAIL "$1"
 }
 
 [[ $netlist == *.v && -f $netlist ]] || give_up "no netlist $netlist"
 [ -d $kit/stdcell ] || give_up "no ASAP7 cell models in $kit"
 echo "random starts: netlist $netlist"
-rm -rf $out
+mkdir -p $out
+find $out -mindepth 1 -maxdepth 1 ! -name self-test -exec rm -rf {} +
 mkdir -p $out/cells $out/models $out/runs
 
 # kit cell models, and renamed copies for the two thresholds that the kit has no models for
@@ -62,6 +70,17 @@ for name, lines in (("partition.f", partition["files"]), ("bench.f", top["bench"
     with open(f"{out}/{name}", "w") as file:
         file.write("\n".join(lines) + "\n")
 END
+
+# self-test: copies of the partition units with their old assertion guard
+if [ $expect = fail ]; then
+  case_patch=tests/cases/random_starts_early_arming.patch
+  for target in $(sed -n 's/^+++ \([^ \t]*\).*/\1/p' $case_patch); do
+    mkdir -p $out/case/$(dirname $target)
+    cp $target $out/case/$target
+    sed -i "s|^$target\$|$out/case/$target|" $out/partition.f
+  done
+  patch -s -p0 -d $out/case < $case_patch || give_up "the case patch does not apply"
+fi
 
 {
   grep _pkg $out/bench.f
@@ -142,5 +161,16 @@ total=$(ls $out/runs/*.result | wc -l)
 failed=$(grep -L '^PASS' $out/runs/*.result | wc -l)
 expected=$(( $(grep -c . $out/plusargs.txt) * 6 ))
 [ $total -eq $expected ] || give_up "$total results for $expected runs"
-[ $failed -eq 0 ] && verdict PASS "$total of $total runs passed"
-verdict FAIL "$failed of $total runs failed"
+if [ $expect = pass ]; then
+  [ $failed -eq 0 ] && verdict PASS "$total of $total runs passed"
+  verdict FAIL "$failed of $total runs failed"
+fi
+
+# the self-test passes only if an assertion of the old guard fires from a random start
+echo "random starts: the check on the old guard: $([ $failed -eq 0 ] && echo PASS || echo FAIL), $failed of $total runs failed"
+seeds=""
+for seed in 1 2 3 4 5; do
+  grep -q '^FAIL (assertion ' $out/runs/*.seed$seed.result && seeds="$seeds $seed"
+done
+[ -n "$seeds" ] && verdict "SELF-TEST PASS" "the old guard fires an assertion from seeds$seeds"
+verdict "SELF-TEST FAIL" "the old guard passes from seeds 1 to 5"
