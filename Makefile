@@ -76,6 +76,7 @@ signoff:
 	check signoff-input_scheduler signoff run signoff/input_scheduler.toml; \
 	check signoff-pigfish_arb signoff run signoff/pigfish_arb.toml; \
 	check four-state bash tests/four_state/run.sh; \
+	check random-starts bash tests/random_starts/run.sh; \
 	check scan-shift-input_scheduler bash tests/scan_shift/run.sh $(BUILD)/input_scheduler/final.def input_scheduler; \
 	check scan-shift-pigfish_arb bash tests/scan_shift/run.sh $(BUILD)/pigfish_arb $(BUILD)/input_scheduler; \
 	check flat-timing bash tests/flat_timing/run.sh; \

@@ -96,9 +96,7 @@ fi
 
 # one build for every run
 build_start=$(date +%s)
-bash tools/verilate.sh --binary --timing --assert -j $jobs --top-module $(cat $out/bench_top.txt) \
-  --Mdir $out/obj -o bench --timescale 1ns/1ps --x-initial unique --x-assign unique \
-  -Wno-fatal -Wno-lint -Wno-style -f $out/files.f > $out/build.log 2>&1
+bash tools/verilate.sh build $out/obj $(cat $out/bench_top.txt) $jobs $out/files.f > $out/build.log 2>&1
 status=$?
 echo "random starts: build exit $status, $(( $(date +%s) - build_start )) s, log $out/build.log"
 if [ $status -ne 0 ] || [ ! -x $out/obj/bench ]; then
@@ -147,10 +145,11 @@ while read -r plusargs; do
     while [ $(jobs -rp | wc -l) -ge $jobs ]; do
       wait -n
     done
+    start=$(bash tools/verilate.sh start $seed)
     if [ $seed = ones ]; then
-      run $name.ones "+verilator+rand+reset+1" "$plusargs" ones &
+      run $name.ones "$start" "$plusargs" ones &
     else
-      run $name.seed$seed "+verilator+rand+reset+2 +verilator+seed+$seed" "$plusargs" "seed $seed" &
+      run $name.seed$seed "$start" "$plusargs" "seed $seed" &
     fi
   done
 done < $out/plusargs.txt
