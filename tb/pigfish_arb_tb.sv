@@ -80,6 +80,9 @@ module pigfish_arb_tb;
   bit              checking = 1'b0;
   bit              sampled = 1'b0;
   int              reset_edges = 0;
+  bit              powerup_offers = 1'b1;
+  longint          powerup_words = 0;
+  longint          flush_cycles = 0;
   event            stepped;
 
   // samples taken at the falling edge
@@ -207,6 +210,17 @@ module pigfish_arb_tb;
     end
   end
 
+  // words offered on every port while rst_n holds the power-up reset: a settings word taken
+  // then would move the core clock, a cell or offset would show in later grants
+  function automatic logic [63:0] reset_offer(int port);
+    case (int'((cycle + port) % 4))
+      0: return settings_word(80, 16);
+      1: return settings_word(78, 15);
+      2: return offset_word(random_below(CLASSES), 1 + random_below(OFFSET_LIMIT - 1));
+      default: return cell_word(random_below(OUTPUTS), random_below(CLASSES), random_handle());
+    endcase
+  endfunction
+
   // sample outputs and drive inputs at the falling edge
   always @(negedge core_clk_out) begin
     logic [543:0] bus_word;
@@ -220,6 +234,10 @@ module pigfish_arb_tb;
       if (port_queue[p].size() > 0 && port_queue[p][0].not_before <= cycle) begin
         req_valid[p] = 1'b1;
         req_data[64 * p +: 64] = port_queue[p][0].word;
+      end else if (powerup_offers && reset_edges >= 4 && rst_n === 1'b0) begin
+        req_valid[p] = 1'b1;
+        req_data[64 * p +: 64] = reset_offer(p);
+        powerup_words++;
       end else begin
         req_valid[p] = 1'b0;
         req_data[64 * p +: 64] = next_random();
@@ -401,8 +419,9 @@ module pigfish_arb_tb;
 
     // outputs are defined from the fourth rising edge with rst_n low, whatever the flops held before
     if (!checking) begin
-      if (reset_edges < 4 || sample_flush !== '1) return;
+      if (reset_edges < 4) return;
       checking = 1'b1;
+      if (sample_flush !== '1) fail($sformatf("req_flush %04h after the fourth rising edge with rst_n low", sample_flush));
     end
 
     // known outputs once reset has acted
@@ -418,6 +437,14 @@ module pigfish_arb_tb;
       fail($sformatf("req_flush differs between ports: %04h", sample_flush));
     end
 
+    // no transfer and no grant on a port whose req_flush is high
+    for (int p = 0; p < PORTS; p++) begin
+      if (sample_flush[p] !== 1'b1) continue;
+      if (sample_ready[p] !== 1'b0) fail($sformatf("port %0d: req_ready %b while req_flush is high", p, sample_ready[p]));
+      if (sample_grant_valid[p] !== 1'b0) fail($sformatf("port %0d: grant_valid %b while req_flush is high", p, sample_grant_valid[p]));
+    end
+    if (sample_flush === '1) flush_cycles++;
+
     model.begin_cycle(cycle, |sample_flush);
     if (model.entered) begin
       resets_entered++;
@@ -432,6 +459,10 @@ module pigfish_arb_tb;
       releases++;
       release_cycle = cycle;
       release_checks();
+      if (releases == 1 && test_mode !== 1'b1 && !same_period(stable_period, settings_period_ns(DEFAULT_SETTINGS))) begin
+        fail($sformatf("core clock %0.4f ns after the power-up reset, expected %0.4f ns of the reset setting",
+                       stable_period, settings_period_ns(DEFAULT_SETTINGS)));
+      end
     end
 
     // settings words frozen by the model
@@ -708,12 +739,14 @@ module pigfish_arb_tb;
     $display("INFO %s: %0d cycles, %0d cells, %0d grants, %0d matches, %0d discarded, %0d offsets, %0d settings, %0d resets, %0d clock changes",
              test_name, cycle, model.count_cells, model.count_grants, model.count_matches, model.count_discards,
              model.count_offsets, model.count_settings, resets_entered, clock_changes);
-    $display("INFO cases: %0d latency pairs, %0d visit 15 then 0, %0d overdue wins, %0d overdue ties, %0d starved across the wrap, %0d aged behind a head, longest wait %0d slots, %0d full-buffer cycles, %0d settings lost, %0d open, %0d sweep-decided choices, %0d aged-flag choices",
+    $display("INFO cases: %0d latency pairs, %0d visit 15 then 0, %0d overdue wins, %0d overdue ties, %0d starved across the wrap, %0d aged behind a head, longest wait %0d slots, %0d full-buffer cycles, %0d settings lost, %0d open, %0d sweep-decided choices, %0d aged-flag choices, %0d words offered in the power-up reset",
              model.count_latency_pair, model.count_back_to_back, model.count_overdue_wins, model.count_overdue_ties,
              model.count_starved_wrap, model.count_aged_behind_head, model.longest_wait, model.count_full_cycles,
              model.count_settings_lost, model.count_settings_open, model.count_sweep_needed,
-             model.count_flag_needed);
+             model.count_flag_needed, powerup_words);
     $display("FIGURE cycles %0d", cycle);
+    if (flush_cycles == 0) fail("no cycle with req_flush high was judged");
+    if (powerup_words == 0) fail("no word offered during the power-up reset");
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1387,6 +1420,7 @@ module pigfish_arb_tb;
     model.rst_n_asserted();
     #(1500.0);
     rst_n = 1'b1;
+    powerup_offers = 1'b0;
     hard_reset_rise_time = $realtime;
     model.rst_n_released();
     fork
