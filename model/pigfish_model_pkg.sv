@@ -14,6 +14,13 @@ package pigfish_model_pkg;
   localparam logic [11:0] DEFAULT_SETTINGS = {5'd16, 7'd85};
   localparam int CLASS_QUEUES = PORTS * OUTPUTS * CLASSES;
 
+  // boundaries at which a head deadline can be loaded: the slot before a new class offset takes
+  // effect, the slot in which it takes effect, and a true age of 4095, 4096 or 4097 slots
+  localparam int EDGE_KINDS = 5;
+  localparam int EDGE_OFFSET_BEFORE = 0;
+  localparam int EDGE_OFFSET_AT = 1;
+  localparam int EDGE_AGE = 2;
+
   typedef enum int {
     WORD_CELL,
     WORD_OFFSET,
@@ -166,6 +173,10 @@ package pigfish_model_pkg;
     cell_t         queues[CLASS_QUEUES][$];
     longint        head_deadline[CLASS_QUEUES];
     longint        head_unflagged[CLASS_QUEUES];
+    longint        head_alternative[CLASS_QUEUES][2];
+    int            head_edge[CLASS_QUEUES][2];
+    int            offset_before[PORTS][CLASSES];
+    longint        offset_since[PORTS][CLASSES];
     int            allocated[PORTS];
     int            length[PORTS][OUTPUTS];
     int            pointer[OUTPUTS];
@@ -219,6 +230,7 @@ package pigfish_model_pkg;
     longint        count_flag_needed;
     int            aged_entry_bits[PORTS][8][2];
     int            peak_length[PORTS][OUTPUTS];
+    longint        edge_decided[EDGE_KINDS];
 
     function new();
       clear_state();
@@ -263,6 +275,9 @@ package pigfish_model_pkg;
         end
       end
       count_flag_needed = 0;
+      for (int e = 0; e < EDGE_KINDS; e++) begin
+        edge_decided[e] = 0;
+      end
       for (int p = 0; p < PORTS; p++) begin
         for (int o = 0; o < OUTPUTS; o++) begin
           peak_length[p][o] = 0;
@@ -337,6 +352,65 @@ package pigfish_model_pkg;
       end
     endfunction
 
+    // the class a dequeue would choose with one head deadline replaced
+    function int choice_with(int port, int destination, longint now, int replaced, longint deadline);
+      int     chosen;
+      longint chosen_key;
+      longint key;
+      int     q;
+      chosen = -1;
+      chosen_key = 0;
+      for (int c = 0; c < CLASSES; c++) begin
+        q = queue_index(port, destination, c);
+        if (queues[q].size() == 0) continue;
+        key = (c == replaced ? deadline : head_deadline[q]) - now;
+        if (key < -AGE_LIMIT) key = -AGE_LIMIT;
+        if (chosen < 0 || key < chosen_key) begin
+          chosen = c;
+          chosen_key = key;
+        end
+      end
+      return chosen;
+    endfunction
+
+    // a head loaded next to a boundary also records the deadline that the other side would give
+    function void mark_edges(int q, int port, int class_index, cell_t entry, longint now);
+      longint age;
+      head_edge[q][0] = -1;
+      head_edge[q][1] = -1;
+      age = now - entry.arrival;
+      if (age >= AGE_LIMIT - 1 && age <= AGE_LIMIT + 1) begin
+        head_edge[q][0] = EDGE_AGE + int'(age - AGE_LIMIT + 1);
+        head_alternative[q][0] = age >= AGE_LIMIT ? entry.arrival + longint'(offset[port][class_index]) : now - AGE_LIMIT;
+        return;
+      end
+      if (age >= AGE_LIMIT) return;
+      foreach (offset_writes[w]) begin
+        if (offset_writes[w].port == port && offset_writes[w].class_index == class_index &&
+            offset_writes[w].effective_slot == now + 1 && offset_writes[w].value != offset[port][class_index]) begin
+          head_edge[q][0] = EDGE_OFFSET_BEFORE;
+          head_alternative[q][0] = entry.arrival + longint'(offset_writes[w].value);
+        end
+      end
+      if (offset_since[port][class_index] == now && offset_before[port][class_index] != offset[port][class_index]) begin
+        head_edge[q][1] = EDGE_OFFSET_AT;
+        head_alternative[q][1] = entry.arrival + longint'(offset_before[port][class_index]);
+      end
+    endfunction
+
+    // choices that another side of a boundary would have changed
+    function void note_edge_needed(int port, int destination, int chosen, longint now);
+      int q;
+      for (int c = 0; c < CLASSES; c++) begin
+        q = queue_index(port, destination, c);
+        if (queues[q].size() == 0) continue;
+        for (int i = 0; i < 2; i++) begin
+          if (head_edge[q][i] < 0) continue;
+          if (choice_with(port, destination, now, c, head_alternative[q][i]) != chosen) edge_decided[head_edge[q][i]]++;
+        end
+      end
+    endfunction
+
     function int queue_index(int port, int destination, int class_index);
       return (port * OUTPUTS + destination) * CLASSES + class_index;
     endfunction
@@ -389,6 +463,8 @@ package pigfish_model_pkg;
         grant_data[p] = '0;
         for (int c = 0; c < CLASSES; c++) begin
           offset[p][c] = 0;
+          offset_before[p][c] = 0;
+          offset_since[p][c] = -1;
         end
         for (int o = 0; o < OUTPUTS; o++) begin
           length[p][o] = 0;
@@ -400,6 +476,8 @@ package pigfish_model_pkg;
         queues[q].delete();
         head_deadline[q] = 0;
         head_unflagged[q] = 0;
+        head_edge[q][0] = -1;
+        head_edge[q][1] = -1;
       end
       for (int o = 0; o < OUTPUTS; o++) begin
         pointer[o] = 0;
@@ -538,6 +616,7 @@ package pigfish_model_pkg;
       end
       note_sweep_needed(port, destination, chosen, now);
       note_flag_needed(port, destination, chosen, now);
+      note_edge_needed(port, destination, chosen, now);
       q = queue_index(port, destination, chosen);
       entry = queues[q].pop_front();
       if (now - entry.arrival > longest_wait) longest_wait = now - entry.arrival;
@@ -549,6 +628,7 @@ package pigfish_model_pkg;
         if (now - queues[q][0].arrival >= 16384) count_aged_past_wrap++;
         head_deadline[q] = head_load(port, chosen, queues[q][0], now);
         head_unflagged[q] = head_without_flag(port, chosen, queues[q][0], now);
+        mark_edges(q, port, chosen, queues[q][0], now);
       end
       grant_pending[port] = 1'b1;
       grant_data[port] = grant_word(entry);
@@ -561,6 +641,7 @@ package pigfish_model_pkg;
       if (queues[q].size() == 0) begin
         head_deadline[q] = head_load(port, entry.class_index, entry, now);
         head_unflagged[q] = head_without_flag(port, entry.class_index, entry, now);
+        mark_edges(q, port, entry.class_index, entry, now);
       end
       queues[q].push_back(entry);
     endfunction
@@ -620,6 +701,8 @@ package pigfish_model_pkg;
         accepted_in_slot[p] = 1'b0;
       end
       while (offset_writes.size() > 0 && offset_writes[0].effective_slot <= now) begin
+        offset_before[offset_writes[0].port][offset_writes[0].class_index] = offset[offset_writes[0].port][offset_writes[0].class_index];
+        offset_since[offset_writes[0].port][offset_writes[0].class_index] = now;
         offset[offset_writes[0].port][offset_writes[0].class_index] = offset_writes[0].value;
         void'(offset_writes.pop_front());
       end
