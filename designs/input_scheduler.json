@@ -67,7 +67,8 @@
       "+test=latency",
       "+test=interlock",
       "+test=deadline",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=offsets"
     ],
     "instance": "dut.u_sched_0",
     "timescale": "1ns/1ps"

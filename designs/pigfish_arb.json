@@ -72,7 +72,8 @@
       "+test=latency",
       "+test=interlock",
       "+test=deadline",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=offsets"
     ],
     "timescale": "1ns/1ps"
   },

@@ -26,6 +26,10 @@ module pigfish_arb_tb;
   localparam int      ERROR_STOP_LIMIT = 40;
   localparam int      FILL_SLOTS = 150;
 
+  // the hogs of output 0 drain for about 30 slots once they stop, so ports 2 to 7 reach their
+  // turns at ages 4093 to 4098
+  localparam int      AGE_RELEASE_LEAD = 30;
+
   // dut ports
   logic [15:0]   req_valid = '0;
   logic [1023:0] req_data = '0;
@@ -739,11 +743,12 @@ module pigfish_arb_tb;
     $display("INFO %s: %0d cycles, %0d cells, %0d grants, %0d matches, %0d discarded, %0d offsets, %0d settings, %0d resets, %0d clock changes",
              test_name, cycle, model.count_cells, model.count_grants, model.count_matches, model.count_discards,
              model.count_offsets, model.count_settings, resets_entered, clock_changes);
-    $display("INFO cases: %0d latency pairs, %0d visit 15 then 0, %0d overdue wins, %0d overdue ties, %0d starved across the wrap, %0d aged behind a head, longest wait %0d slots, %0d full-buffer cycles, %0d settings lost, %0d open, %0d sweep-decided choices, %0d aged-flag choices, %0d words offered in the power-up reset",
+    $display("INFO cases: %0d latency pairs, %0d visit 15 then 0, %0d overdue wins, %0d overdue ties, %0d starved across the wrap, %0d aged behind a head, longest wait %0d slots, %0d full-buffer cycles, %0d settings lost, %0d open, %0d sweep-decided choices, %0d aged-flag choices, %0d/%0d offset-edge choices, %0d/%0d/%0d age-edge choices, %0d words offered in the power-up reset",
              model.count_latency_pair, model.count_back_to_back, model.count_overdue_wins, model.count_overdue_ties,
              model.count_starved_wrap, model.count_aged_behind_head, model.longest_wait, model.count_full_cycles,
              model.count_settings_lost, model.count_settings_open, model.count_sweep_needed,
-             model.count_flag_needed, powerup_words);
+             model.count_flag_needed, model.edge_decided[EDGE_OFFSET_BEFORE], model.edge_decided[EDGE_OFFSET_AT],
+             model.edge_decided[EDGE_AGE], model.edge_decided[EDGE_AGE + 1], model.edge_decided[EDGE_AGE + 2], powerup_words);
     $display("FIGURE cycles %0d", cycle);
     if (flush_cycles == 0) fail("no cycle with req_flush high was judged");
     if (powerup_words == 0) fail("no word offered during the power-up reset");
@@ -1305,6 +1310,102 @@ module pigfish_arb_tb;
   endtask
 
 
+  // cells of every class on every port, one per slot, the highest class first. With every
+  // offset at 0 each head is older than the next class's, so any offset left above 0 after a
+  // reset hands the turn to that next, lower class. Class 0 wins ties, so it is set against
+  // class 1 at offset 1 one slot older.
+  task automatic classes_oldest_first();
+    longint base;
+    wait_slot_start();
+    base = model.slot_of(cycle) + 1;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = CLASSES - 1; c >= 0; c--) begin
+        send_at(p, cell_word(p, c, random_handle()), base + CLASSES - 1 - c, random_below(SLOT_CYCLES));
+      end
+    end
+    wait_slots(CLASSES + 6);
+    base = model.slot_of(cycle) + 1;
+    for (int p = 0; p < PORTS; p++) begin
+      send_at(p, offset_word(1, 1), base, random_below(SLOT_CYCLES));
+      send_at(p, cell_word(p, 1, random_handle()), base + 3, random_below(SLOT_CYCLES));
+      send_at(p, cell_word(p, 0, random_handle()), base + 4, random_below(SLOT_CYCLES));
+    end
+    wait_slots(12);
+  endtask
+
+  // two ports with equal backlogs on one output, so that each is dequeued every other slot.
+  // The first port alternates classes 1 and 2 and writes class 1's offset in two slots running,
+  // which loads class 1 heads just before and just after each change.
+  task automatic offset_pairs(int port, int partner, int destination, int rounds);
+    int values[4] = '{24, 0, 48, 12};
+    for (int s = 0; s < 24; s++) begin
+      wait_slot_start();
+      send(port, cell_word(destination, 1 + s % 2, random_handle()), cycle + random_below(SLOT_CYCLES));
+      send(partner, cell_word(destination, random_below(CLASSES), random_handle()), cycle + random_below(SLOT_CYCLES));
+    end
+    for (int r = 0; r < rounds; r++) begin
+      for (int s = 0; s < 6 + r % 3; s++) begin
+        wait_slot_start();
+        if (s % 2 == 0) send(port, cell_word(destination, 1 + (s / 2) % 2, random_handle()), cycle + random_below(SLOT_CYCLES));
+        else send(partner, cell_word(destination, random_below(CLASSES), random_handle()), cycle + random_below(SLOT_CYCLES));
+      end
+      wait_slot_start();
+      send_at(port, offset_word(1, values[r % 4]), model.slot_of(cycle), random_below(SLOT_CYCLES));
+      send_at(port, offset_word(1, values[(r + 1) % 4]), model.slot_of(cycle) + 1, random_below(SLOT_CYCLES));
+      send(partner, cell_word(destination, random_below(CLASSES), random_handle()), cycle + random_below(SLOT_CYCLES));
+      wait_slot_start();
+    end
+  endtask
+
+  // class offsets from every reset, offset changes back to back, and the age of 4096 slots
+  task automatic test_offsets();
+    longint first;
+    traffic(0);
+
+    // no configuration word since the power-up reset, then none since a loss of lock
+    classes_oldest_first();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        send(p, offset_word(c, 1 + random_below(OFFSET_LIMIT - 1)), cycle);
+      end
+    end
+    wait_idle_ports('1);
+    wait_slots(4);
+    drop_lock(0.4);
+    wait_release();
+    classes_oldest_first();
+
+    fork
+      hog_process();
+      offset_pairs(12, 13, 12, 24);
+      offset_pairs(14, 15, 15, 24);
+    join_none
+
+    // cells x1 and x2 of class 3 and y of class 2 wait on output 0 behind ports 0 and 1, and
+    // class 3's offset becomes 4095 in between. Once the hogs stop, ports 2 to 7 are dequeued
+    // in turn, so x2 becomes the head at ages around 4096: before 4096 it takes x2's arrival
+    // plus 4095 and loses to y, from 4096 on it takes T - 4096 and beats y.
+    hog_start(0, 0, 1, 0);
+    wait_slots(HOG_BUILD_SLOTS + 6);
+    first = model.slot_of(cycle) + 1;
+    for (int p = 2; p < 8; p++) begin
+      send_at(p, cell_word(0, 3, random_handle()), first, random_below(SLOT_CYCLES));
+      send_at(p, cell_word(0, 3, random_handle()), first + 1, random_below(SLOT_CYCLES));
+      send_at(p, cell_word(0, 2, random_handle()), first + 50, random_below(SLOT_CYCLES));
+      send_at(p, offset_word(3, OFFSET_LIMIT - 1), first + 100, random_below(SLOT_CYCLES));
+    end
+    wait_until_slot(first + AGE_LIMIT - AGE_RELEASE_LEAD);
+    hog_on[0] = 1'b0;
+    wait_slots(60);
+    traffic(0);
+    wait_slots(10);
+    require(model.edge_decided[EDGE_OFFSET_BEFORE] > 0, "choice decided by a head loaded the slot before its new offset took effect");
+    require(model.edge_decided[EDGE_OFFSET_AT] > 0, "choice decided by a head loaded in the slot its new offset took effect");
+    for (int e = 0; e < 3; e++) begin
+      require(model.edge_decided[EDGE_AGE + e] > 0, $sformatf("choice decided by a head loaded at the age of %0d slots", AGE_LIMIT - 1 + e));
+    end
+  endtask
+
   // test mode from power-up, where the scheduling reset follows rst_n alone and lock is ignored
   task automatic test_testmode();
     int     resets;
@@ -1395,6 +1496,7 @@ module pigfish_arb_tb;
       "crossing": watchdog_ns = 150000.0;
       "settings": watchdog_ns = 90000.0;
       "testmode": watchdog_ns = 120000.0;
+      "offsets": watchdog_ns = 120000.0;
       "lockdrop": watchdog_ns = 150000.0;
       default: watchdog_ns = 60000.0;
     endcase
@@ -1440,6 +1542,7 @@ module pigfish_arb_tb;
       "interlock": test_interlock();
       "deadline": test_deadline();
       "testmode": test_testmode();
+      "offsets": test_offsets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
