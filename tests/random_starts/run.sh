@@ -145,11 +145,11 @@ while read -r plusargs; do
     while [ $(jobs -rp | wc -l) -ge $jobs ]; do
       wait -n
     done
-    start=$(bash tools/verilate.sh start $seed)
+    initial=$(bash tools/verilate.sh start $seed)
     if [ $seed = ones ]; then
-      run $name.ones "$start" "$plusargs" ones &
+      run $name.ones "$initial" "$plusargs" ones &
     else
-      run $name.seed$seed "$start" "$plusargs" "seed $seed" &
+      run $name.seed$seed "$initial" "$plusargs" "seed $seed" &
     fi
   done
 done < $out/plusargs.txt
