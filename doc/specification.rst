@@ -1036,7 +1036,12 @@ shared with the three register files, stacked in one column on the spine side.
 Each channel is as wide as the pins that face into it need at 29 nets per um.
 
 A partition routes on M1 to M5. VDD and VSS run as M1 and M2 rails under the
-rows and as M5 straps, which are the partition's supply pins.
+rows and as M5 straps, which are the partition's supply pins. The straps join
+the memories' 96 nm M4 rails with one cut at each crossing, under a 72 nm
+plate that lies inside the rail. A plate of the rail's own height is an even
+multiple of the M4 width, which the rules forbid where the memories are black
+boxes at the top, and two cut rows need 82 nm. Crossings whose plate would
+come within 40 nm of a memory signal pin have no via (run P5).
 
 Top level
 ~~~~~~~~~
@@ -1108,7 +1113,7 @@ The top level routes signals on M1 to M7 and distributes power on M8 and M9
 from a bump grid of VDD and VSS at 50 um pitch, fed into the partitions' M5
 straps through via stacks.
 
-.. list-table:: Top power grid (run T7)
+.. list-table:: Top power grid (run T10)
    :header-rows: 1
    :widths: 25 75
 
@@ -1120,12 +1125,19 @@ straps through via stacks.
    * - M8
      - 2.0 um wide, VDD and VSS alternating every 3 um, VSS on every PLL row
    * - M5 in the spine
-     - 0.12 um wide, VDD and VSS alternating every 2.7 um
+     - 0.12 um wide, VDD and VSS alternating every 1.35 um
    * - M5 to M8 stacks
      - Cuts 0.09 by 0.08 um apart, at most seven rows
 
 The IR analysis feeds a point every 1.5 um along each strap that lies wholly
 under a pad.
+
+The rows beside the PLL are cut into pieces of about 10 um between its halo and
+the partitions, and the clock tree's upper buffers gather there around the root.
+With M5 straps of each net every 5.4 um, such a piece can meet one VSS strap
+only, and in run T9 the rail carried the buffers' current 4.3 um to it (2.21%
+on VSS). Each net therefore has an M5 strap every 2.7 um throughout the spine
+(run T10).
 
 ``quadrant_pll`` has its own supply ``VDD_PLL`` at core voltage. Two bumps cannot
 both lie over a 30 x 24 um macro on a 50 um grid, because its diagonal is 38 um

@@ -60,3 +60,20 @@ Both runs also carry the partition's new scan-pin budget of 840 ps in ``func`` a
 arms after eight reset edges. Neither changes the logic: the assertions and their guard registers have no
 load, and the synthesized netlist holds none of them. The flow's own setup figure comes from its last repair with estimated parasitics, and sign-off's is
 read from the extracted layout, so the two columns are not comparable.
+
+Sign-off (run S3)
+-----------------
+
+The whole sign-off command ran on P4. 27 checks passed, mutants stayed open at 25 of 30, and the record check
+failed because setup slack fell below the recorded figure by more than its tolerance:
+
+.. code-block:: text
+
+   FAIL  record       17 of 18 items passed, 0 s
+         fail setup_slack_ns: 0.015844, recorded as 0.053491 (within 0.0241)
+   SIGNOFF FAIL input_scheduler (not signed off): 27 passed; failed: record; open: mutants
+
+The worst path now starts at a scan pin. With 840 ps outside, ``scan_in[3]`` reaches the first flop of its
+chain through the eight hold buffers that the ``-50`` ps hold budget needs at FF, and meets setup by 15.8 ps
+at SS. The worst path without a scan pin, ``req_valid[1]`` into ``request_ready`` of port 1, has +60.9 ps.
+The new figure is recorded by the next whole run (S5).
