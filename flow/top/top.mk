@@ -40,7 +40,7 @@ $(T)/%: export TAP_DISTANCE := 25
 $(T)/%: export BUMP_PITCH := 50
 $(T)/%: export BUMP_PAD := 16
 $(T)/%: export M5_WIDTH := 0.12
-$(T)/%: export M5_PITCH := 5.4
+$(T)/%: export M5_PITCH := 2.7
 $(T)/%: export M8_WIDTH := 2.0
 $(T)/%: export M8_PITCH := 6
 $(T)/%: export M9_WIDTH := 1.5
@@ -78,9 +78,10 @@ $(T)/%: export SETUP_MARGIN := 10
 $(T)/%: export HOLD_MARGIN := 6
 $(T)/%: export HOLD_REPAIR_ARGS := $(TOP_HOLD_REPAIR_ARGS)
 
-# eco rounds on the routed layout, one for each mode, where extracted slack misses these
+# eco rounds on the routed layout, one for each mode, where extracted slack misses these; sign-off reads the
+# bus stations' input hold about 6 ps below the flow's own extraction, so hold keeps 12 ps here
 $(T)/%: export ECO_SETUP_MARGIN := 0
-$(T)/%: export ECO_HOLD_MARGIN := 6
+$(T)/%: export ECO_HOLD_MARGIN := 12
 
 # routing
 $(T)/%: export SIGNAL_LAYERS := M2-M7
