@@ -28,7 +28,7 @@ and the fix.
      - 13 tiles
      - 0
      - 99.36 x 76.68
-     - ``p1_partition_first_layout.rst``
+     - P1: first layout of input_scheduler
    * - P2
      - input_scheduler
      - finish, views; grid reworked for IR
@@ -38,7 +38,7 @@ and the fix.
      - 40 edges
      - 0
      - 99.36 x 76.68
-     - ``p2_partition_ir.rst``
+     - P2: static IR drop of input_scheduler
    * - T1
      - pigfish_arb
      - global route
@@ -48,7 +48,7 @@ and the fix.
      - not read
      - not run
      - 268.76 x 334.80
-     - ``t1_top_bus_stations.rst``
+     - T1 and T2: bus stations at the die edges
    * - T2
      - pigfish_arb
      - detailed route
@@ -58,7 +58,7 @@ and the fix.
      - not read
      - 0
      - 268.76 x 334.80
-     - ``t1_top_bus_stations.rst``
+     - T1 and T2: bus stations at the die edges
    * - T3
      - pigfish_arb
      - global route, trial on T2's tree
@@ -68,7 +68,7 @@ and the fix.
      - 4 edges
      - not run
      - 268.76 x 334.80
-     - ``t3_top_clock_cells_crosstalk.rst``
+     - T3: kit cells for the clock mux, no crosstalk buffers
    * - T4
      - pigfish_arb
      - global route
@@ -78,7 +78,7 @@ and the fix.
      - 6 edges
      - not run
      - 268.76 x 334.80
-     - ``t4_top_clock_tree.rst``
+     - T4: the core clock tree against the partitions' insertion delay
    * - T5
      - pigfish_arb
      - finish; sign-off electrical failed
@@ -88,7 +88,7 @@ and the fix.
      - not read
      - 0
      - 268.76 x 334.80
-     - ``t5_top_scan_hold.rst``
+     - T5: spine scan chains, hold repair and the scan_en tree
    * - T6
      - pigfish_arb
      - finish, GDS, views
@@ -98,7 +98,7 @@ and the fix.
      - 14 edges
      - 0
      - 268.76 x 334.80
-     - ``t6_top_routed_eco.rst``
+     - T6: routed top, ECO rounds and the final files
    * - T7
      - pigfish_arb
      - finish, GDS; static IR reworked
@@ -108,7 +108,7 @@ and the fix.
      - 7 edges
      - 0
      - 275.67 x 344.52
-     - ``t7_top_ir.rst``
+     - T7: static IR drop of the top
    * - T8
      - pigfish_arb
      - finish, GDS; sign-off DRC failed in the partitions' memory rails
@@ -118,7 +118,7 @@ and the fix.
      - 3 edges
      - 0
      - 275.67 x 344.52
-     - ``t8_top_pin_tracks.rst``
+     - T8: partition pins and the top's M4 tracks
    * - S1
      - input_scheduler
      - whole sign-off: OPEN (mutants)
@@ -128,7 +128,7 @@ and the fix.
      - not read
      - 0
      - 102.82 x 79.11
-     - ``s1_partition_signoff.rst``
+     - S1: sign-off of input_scheduler
    * - S2
      - pigfish_arb
      - whole sign-off: FAIL (gatesim, two DRC rules)
@@ -138,4 +138,64 @@ and the fix.
      - 7 edges
      - 0 (router); 3,106 deck markers
      - 275.67 x 344.52
-     - ``s2_top_signoff.rst``
+     - S2: sign-off of pigfish_arb
+   * - P3
+     - input_scheduler
+     - finish, views; growth 1.139
+     - +10.4
+     - 0
+     - +1.7
+     - not read
+     - 0
+     - 102.38 x 79.11
+     - P3 and P4: the partition outline from the measured growth
+   * - P4
+     - input_scheduler
+     - finish, views; outline rounded down
+     - +11.6
+     - 0
+     - +6.7
+     - not read
+     - 0
+     - 101.95 x 78.57
+     - P3 and P4: the partition outline from the measured growth
+   * - S3
+     - input_scheduler
+     - whole sign-off of P4: FAIL (record), OPEN (mutants)
+     - +15.8 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - not read
+     - 0
+     - 101.95 x 78.57
+     - P3 and P4: the partition outline from the measured growth
+   * - T9
+     - pigfish_arb
+     - finish, GDS, on P4
+     - +69.1
+     - 0
+     - +7.4
+     - not read
+     - 0
+     - 273.94 x 342.36
+     - T9: the top on the partition of run P4
+   * - S4
+     - pigfish_arb
+     - whole sign-off of T9: FAIL (ir), OPEN (drc, levels)
+     - +79.4 (sign-off)
+     - 0
+     - +0.5 (sign-off)
+     - not read
+     - 0 (router); 3,090 deck markers
+     - 273.94 x 342.36
+     - T9: the top on the partition of run P4
+   * - P5
+     - input_scheduler
+     - finish, views; memory rail vias
+     - +11.6
+     - 0
+     - +6.7
+     - not read
+     - 0
+     - 101.95 x 78.57
+     - P5: via plates on the partition's memory rails
