@@ -67,7 +67,7 @@ SIGNOFF_LOG := $(BUILD)/signoff-all
 .PHONY: signoff
 signoff:
 	$(MAKE) input_scheduler-clean top-clean
-	$(MAKE) handoff
+	$(MAKE) handoff top-chains
 	mkdir -p $(SIGNOFF_LOG)
 	failed=""; \
 	check() { name=$$1; shift; echo "== $$name"; if "$$@" > $(SIGNOFF_LOG)/$$name.log 2>&1; then echo "ok $$name"; \
