@@ -444,9 +444,11 @@ register returns to 85/16 at once. When the PLL ran at another setting, the
 clock can therefore change before ``req_flush`` rises, and a grant in those
 cycles is not guaranteed. After ``rst_n`` rises, the block waits for the PLL
 as after a settings change and starts with cycle 0 of slot 0. At power-up
-``req_ready``, ``req_flush`` and ``grant_valid`` are defined from the fourth
-rising edge of ``core_clk_out`` with ``rst_n`` low. The PLL model holds
-``clk_out`` low until the PLL first locks.
+``req_ready``, ``req_flush`` and ``grant_valid`` are defined from the fifth
+rising edge of ``core_clk_out`` with ``rst_n`` low. One edge more than after a
+running reset is allowed because the reset synchronizer can power up low, and
+the scheduling reset then takes hold at the first clock edge instead of when
+``rst_n`` falls. The PLL model holds ``clk_out`` low until the PLL first locks.
 
 The scheduling reset alone is asserted by a settings change and by a loss of
 lock. The ports see ``req_flush`` high and ``req_ready`` and ``grant_valid`` low

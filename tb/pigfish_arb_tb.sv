@@ -421,11 +421,12 @@ module pigfish_arb_tb;
     real         phase;
     bit          optional;
 
-    // outputs are defined from the fourth rising edge with rst_n low, whatever the flops held before
+    // outputs are defined from the fifth rising edge with rst_n low, whatever the flops held before: a reset
+    // synchronizer that powers up low starts the scheduling reset at the first edge, not when rst_n falls
     if (!checking) begin
-      if (reset_edges < 4) return;
+      if (reset_edges < 5) return;
       checking = 1'b1;
-      if (sample_flush !== '1) fail($sformatf("req_flush %04h after the fourth rising edge with rst_n low", sample_flush));
+      if (sample_flush !== '1) fail($sformatf("req_flush %04h after the fifth rising edge with rst_n low", sample_flush));
     end
 
     // known outputs once reset has acted
