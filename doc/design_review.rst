@@ -153,7 +153,8 @@ Testbench runs are named by their plusargs. Every testbench run compares each
        head deadline T - 4096 when it becomes head.
      - ``+test=deadline`` (cells that become head after more than 2^13 and
        more than 2^14 slots, in buffer entries that differ in every bit).
-       ``+test=random``.
+       ``+test=offsets`` (grant order one slot either side of the 4,096-slot
+       age). ``+test=random``.
    * - R2-3
      - The choice compared heads pairwise by their signed 14-bit difference,
        which is exact only while all heads lie within 2^13 slots of each other.
@@ -164,7 +165,9 @@ Testbench runs are named by their plusargs. Every testbench run compares each
      - Each head is compared with the slot time, on the key
        max(sdiff(d, T), -4096), the lower class winning a tie.
      - ``+test=deadline`` (an overdue head not yet swept against a fresh head
-       with offset 4,095).
+       with offset 4,095). ``+test=offsets`` (offsets of 0 after every reset
+       before a configuration word, two different offsets back to back, and the
+       first slot that uses a new offset).
    * - R2-4
      - The sweep read a VOQ's deadline word and wrote it back after a dequeue
        had loaded a new head into the same class, so the new head took the
