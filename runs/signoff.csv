@@ -3,18 +3,18 @@ input_scheduler,bench_cycles,12111
 input_scheduler,bench_grants_per_slot,16
 input_scheduler,bench_workload_end_ns,14985.1
 input_scheduler,bench_workload_start_ns,7279.5
-input_scheduler,cell_area_um2,1959.95
-input_scheduler,core_area_um2,7778.72
-input_scheduler,die_area_um2,8133.77
+input_scheduler,cell_area_um2,1981.16
+input_scheduler,core_area_um2,7658.12
+input_scheduler,die_area_um2,8010.37
 input_scheduler,excepted_endpoints,0
 input_scheduler,exceptions,2
-input_scheduler,hold_slack_ns,0.006512
+input_scheduler,hold_slack_ns,0.010344
 input_scheduler,period_ns,1.205
-input_scheduler,power_mw,31.9246
-input_scheduler,setup_slack_ns,0.053491
+input_scheduler,power_mw,31.9573
+input_scheduler,setup_slack_ns,0.015844
 input_scheduler,synth_cells,11315
 input_scheduler,timed_endpoints,10264
-input_scheduler,wire_length_um,96361.7
+input_scheduler,wire_length_um,97527.5
 pigfish_arb,bench_cycles,12111
 pigfish_arb,bench_grants_per_slot,16
 pigfish_arb,bench_workload_end_ns,14985.1
