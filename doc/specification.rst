@@ -868,6 +868,30 @@ has no other effect, because the choice clamps the key at -4096.
 A class offset is 12 bits and is reset to 0 by the scheduling reset. The
 interface document gives the slot from which a written offset is used.
 
+Some internal choices are left free, because no port shows them:
+
+- The rank given to a class whose queue is not valid may be any value above
+  the highest valid key, since such a class takes no part in the choice.
+- The deadline sweep may rewrite a deadline at any visit from 4,096 to 8,192
+  slots after it fell behind T, because the choice clamps its key to -4096
+  until then.
+- The order in which a port hands out its 256 buffer entries after a
+  scheduling reset is free. An entry is flagged aged between ages 4,096 and
+  4,351 slots, and the flag alone decides a choice only from an age of 16,384.
+- The offset table is read only at the ends of cycles 4, 5, 9 and 10, so a
+  write anywhere from the end of cycle 10 of slot s + 1 to the end of cycle 4
+  of slot s + 2 is equivalent. Only the slot from which a new offset is used is
+  specified.
+- The registers that carry an offset word before it is written to the table,
+  and the request word register before a port's first transfer after a reset,
+  have no specified reset value, because nothing reads them until they are
+  loaded.
+- ``pll_settings`` has no defined value while ``pll_settings_valid`` is low,
+  and the spine reads it only with that bit set.
+
+Five of the partition's 30 drawn mutants change only such free choices, so the
+partition's mutant score stays at 25 of 30.
+
 Sizes and margins
 -----------------
 
