@@ -70,7 +70,8 @@ $(T)/%: export CHECK_EXPECTED := {STA-(3441|1554).*u_pll/lock} {^rst_n} {^scan_c
 $(T)/%: export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
 $(T)/%: export CTS_BUFFERS := BUFx12_ASAP7_75t_L
 $(T)/%: export CTS_CLUSTER_SIZE := 24
-$(T)/%: export CTS_MAX_SKEW := 30
+# the builder keeps back about 40 ps of its bound for what routing adds, so half the 30 ps target is asked
+$(T)/%: export CTS_MAX_SKEW := 15
 $(T)/%: export POST_TREE_SCRIPT := flow/top/block_clocks.tcl
 $(T)/%: export BLOCK_INSERTION := 200
 $(T)/%: export BLOCK_DELAY_BUFFER := BUFx4_ASAP7_75t_L
