@@ -190,6 +190,14 @@ in ``func`` and ``scan_clk`` in ``shift``. ``ref_clk`` is asynchronous to
 (100 ps setup and 40 ps hold to ``ref_clk``). Clock gates are forced open by
 ``scan_en`` and while the scheduling reset is asserted.
 
+Each level's tree keeps its registers' arrivals within 30 ps of each other at
+every corner. The partition's tree asks the tree builder for 30 ps. The top's
+asks for 15 ps, because the builder keeps about 40 ps of its bound back for
+what routing adds and the top's routed tree spread to 48 ps at a 30 ps bound
+(run T11). Each partition's clock pin is delayed until its registers arrive
+with the spine's, and flat timing holds every partition's mean arrival within
+30 ps of the spine's.
+
 .. list-table:: Clock-domain crossings
    :header-rows: 1
    :widths: 25 20 55

@@ -199,3 +199,53 @@ and the fix.
      - 0
      - 101.95 x 78.57
      - P5: via plates on the partition's memory rails
+   * - T10
+     - pigfish_arb
+     - finish, GDS; spine M5 every 2.7 um, hold margin 12 ps, on P5
+     - +77.2
+     - 0
+     - +13.4
+     - 8 edges
+     - 0
+     - 273.94 x 342.36
+     - T10: spine straps beside the PLL, hold margin, and the partition of run P5
+   * - S5
+     - input_scheduler
+     - whole sign-off of P5: OPEN (mutants)
+     - +15.8 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - not read
+     - 0
+     - 101.95 x 78.57
+     - S5 to S7: sign-off of both levels
+   * - S6
+     - pigfish_arb
+     - whole sign-off of T10: OPEN (levels); own skew target failed
+     - +97.6 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - 8 edges
+     - 0
+     - 273.94 x 342.36
+     - S5 to S7: sign-off of both levels
+   * - T11
+     - pigfish_arb
+     - finish, GDS; tree bound 15 ps
+     - +57.3
+     - 0
+     - +12.4
+     - not read
+     - 0
+     - 273.94 x 342.36
+     - T11: the top's clock skew
+   * - S7
+     - pigfish_arb
+     - whole sign-off of T11: OPEN (levels)
+     - +76.0 (sign-off)
+     - 0
+     - +11.7 (sign-off)
+     - not read
+     - 0
+     - 273.94 x 342.36
+     - S5 to S7: sign-off of both levels

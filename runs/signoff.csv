@@ -19,16 +19,16 @@ pigfish_arb,bench_cycles,12111
 pigfish_arb,bench_grants_per_slot,16
 pigfish_arb,bench_workload_end_ns,14985.1
 pigfish_arb,bench_workload_start_ns,7279.5
-pigfish_arb,cell_area_um2,1171.78
-pigfish_arb,core_area_um2,94305.2
-pigfish_arb,die_area_um2,94973.8
+pigfish_arb,cell_area_um2,1171.02
+pigfish_arb,core_area_um2,93122.3
+pigfish_arb,die_area_um2,93786.8
 pigfish_arb,excepted_endpoints,80
 pigfish_arb,exceptions,12
-pigfish_arb,hold_slack_ns,0.003162
+pigfish_arb,hold_slack_ns,0.011741
 pigfish_arb,max_delays_ns,1.205
 pigfish_arb,period_ns,6.4
-pigfish_arb,power_mw,265.72
-pigfish_arb,setup_slack_ns,0.095494
-pigfish_arb,synth_cells,4404
+pigfish_arb,power_mw,265.931
+pigfish_arb,setup_slack_ns,0.076012
+pigfish_arb,synth_cells,4397
 pigfish_arb,timed_endpoints,11294
-pigfish_arb,wire_length_um,288536
+pigfish_arb,wire_length_um,284019

@@ -1,0 +1,78 @@
+T11: the top's clock skew
+=========================
+
+The whole sign-off run S6 on the layout of T10 passed its clocks check, but the own target of 30 ps between
+the earliest and latest register of the top failed:
+
+.. code-block:: text
+
+   FAIL  clock_skew/top               48.0 ps between the earliest and latest register, insertion 520.6 ps mean (skew at most 30 ps)
+
+T9, built by the same tree scripts before the spine's M5 pitch was halved, had read 25.5 ps, so the figure
+moves by some 20 ps with the routing around the tree.
+
+Cause
+-----
+
+At SS, 171 of the 1,480 core-clock registers arrive 380 to 392 ps after the clock source and the rest 340 to
+370 ps, with no register in between. The late group hangs under one branch of the tree
+(``clkbuf_6_1_0``, ``clkbuf_7_2__f`` and leaves such as ``clkbuf_leaf_42``), whose three last stages take
+45 to 63 ps each against 25 to 47 ps elsewhere. It holds the matcher, most of the north bus station and parts
+of the PLL control and the weight collector.
+
+The tree builder reported that it had kept 41 ps of its 30 ps bound back for what legalizing and routing add,
+and that the tree stood at 46.5 ps before routing:
+
+.. code-block:: text
+
+   [INFO CTS-0911] The tree is balanced: 41 ps are kept back for what cells, legalizing and routing may add ...
+   [WARNING CTS-0912] The tree of core_clk has a skew of 46.5 ps, and routing may add 21.6 ps. That passes -max_skew.
+
+Attempts
+--------
+
+Each attempt was built from T10's placement with the committed scripts and judged by sign-off's clocks and
+slack checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Skew, sign-off (ps)
+     - Setup / hold (ps)
+     - Kept
+   * - T10, bound 30 ps
+     - 48.0
+     - +97.6 / +4.9
+     -
+   * - bound 15 ps
+     - 30.2
+     - +76.0 / +11.7
+     - yes
+   * - bound 10 ps
+     - 30.2, the same layout as at 15 ps
+     - +76.0 / +11.7
+     - no
+   * - bound 15 ps, leaf clusters of 16 instead of 24
+     - 36.4
+     - +71.6 / +7.7
+     - no
+   * - bound 30 ps, then the routed tree evened out by the router's own repair
+     - 44.9
+     - +96.5 / +5.0
+     - no
+   * - the tree estimated on M6, which carries most of its wire, instead of M5
+     - no change in the layout
+     -
+     - no
+
+The routed repair changed ten clock cells in its first round and none in its second. It counts each
+partition's clock pin with the insertion delay of its view, 62 ps of skew in its own terms, and so finds no
+change worth keeping.
+
+With the bound at 15 ps the late branch is gone. The spread at SS falls to 26.3 ps and at FF to 30.2 ps, where
+the north bus station now runs about 10 ps behind the other units (244.5 to 258.7 ps against a mean of 240).
+That station stands beyond the 50 um matcher region north of the PLL, so its branch carries more wire than
+the south station's, and wires speed up less than cells from SS to FF. The remaining 0.2 ps are listed in
+``signoff/pending``. Moving the matcher region off the line between the PLL and the north station would
+balance the stations' branches, but it changes the bus floorplan and was not tried.
