@@ -20,13 +20,8 @@ At SS, 171 of the 1,480 core-clock registers arrive 380 to 392 ps after the cloc
 45 to 63 ps each against 25 to 47 ps elsewhere. It holds the matcher, most of the north bus station and parts
 of the PLL control and the weight collector.
 
-The tree builder reported that it had kept 41 ps of its 30 ps bound back for what legalizing and routing add,
-and that the tree stood at 46.5 ps before routing:
-
-.. code-block:: text
-
-   [INFO CTS-0911] The tree is balanced: 41 ps are kept back for what cells, legalizing and routing may add ...
-   [WARNING CTS-0912] The tree of core_clk has a skew of 46.5 ps, and routing may add 21.6 ps. That passes -max_skew.
+The tree builder reported that it had kept 41 ps of its 30 ps bound back for what legalizing and routing
+add, and that the tree stood at 46.5 ps before routing (the lines are among the log excerpts in ``tools/``).
 
 Attempts
 --------
