@@ -84,3 +84,27 @@ layout:
    * - mutants, all and control
      - 29 of 30, 19 of 20
      - 29 of 30, 19 of 20
+
+Clean checkout
+--------------
+
+``make signoff`` ran in a fresh clone of commit 6d8df9f. It rebuilt both levels from synthesis, and both final
+DEFs came out byte for byte equal to those of S5 and S7. Both sign-off runs gave the same verdicts, and their
+record checks matched every figure recorded by S5 and S7. The own checks all passed except the top's clock
+spread:
+
+.. code-block:: text
+
+   ok signoff-input_scheduler
+   ok signoff-pigfish_arb
+   ok four-state
+   ok random-starts
+   ok scan-shift-input_scheduler
+   ok scan-shift-pigfish_arb
+   ok flat-timing
+   FAILED targets
+   FAIL  clock_skew/top               30.2 ps between the earliest and latest register, insertion 569.5 ps mean (skew at most 30 ps)
+
+Flat timing of that run passed in both modes at SS and FF, with setup +85.8 ps and hold +8.7 ps at worst. The
+north partitions' scan pins use up to 792.9 ps of their 840 ps in ``func``. The random-start check passed 72
+of 72 runs of the routed top.
