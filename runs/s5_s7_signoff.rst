@@ -95,6 +95,7 @@ spread:
 
 .. code-block:: text
 
+   ok power-sources
    ok signoff-input_scheduler
    ok signoff-pigfish_arb
    ok four-state
