@@ -159,6 +159,46 @@ foreach swire [[$block findNet VDD_PLL] getSWires] {
 }
 check {[dict exists $feeds M8] && [dict exists $feeds M9]} "VDD_PLL has no M8 and M9 straps over the PLL"
 
+# signal wiring over the PLL, once routed; the PLL's own nets may enter it only at its pins
+set pin_boxes {}
+foreach iterm [$pll getITerms] {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  lassign [box $iterm] x0 y0 x1 y1
+  dict lappend pin_boxes [$net getName] [list [expr {$x0 - 0.1}] [expr {$y0 - 0.1}] [expr {$x1 + 0.1}] [expr {$y1 + 0.1}]]
+}
+set shape [odb::dbShape]
+set walker [odb::dbWireShapeItr]
+set routed 0
+set crossings {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  $walker begin [$net getWire]
+  while {[$walker next $shape]} {
+    incr routed
+    lassign [box $shape] x0 y0 x1 y1
+    if {![overlaps [list $x0 $y0 $x1 $y1] $pll_box]} continue
+    set inside [list [expr {max($x0, $pll_x0)}] [expr {max($y0, $pll_y0)}] [expr {min($x1, $pll_x1)}] [expr {min($y1, $pll_y1)}]]
+    set at_pin 0
+    if {[dict exists $pin_boxes [$net getName]]} {
+      foreach pin [dict get $pin_boxes [$net getName]] {
+        if {[covers $pin $inside]} {
+          set at_pin 1
+        }
+      }
+    }
+    if {!$at_pin} {
+      set layer [expr {[$shape isVia] ? "via" : [[$shape getTechLayer] getName]}]
+      lappend crossings "[$net getName] on $layer"
+    }
+  }
+}
+if {[info exists ::env(ROUTED)] && $::env(ROUTED)} {
+  check {$routed > 0} "the layout has no signal wiring to check"
+}
+check {[llength $crossings] == 0} "[llength $crossings] signal shapes over the PLL: [lrange [lsort -unique $crossings] 0 4]"
+puts "check: $routed signal wire shapes read, [llength $crossings] over the PLL"
+
 # ingress bus: bit i at one x on the south and north edges, on M7, in bit order
 set bits [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {bus_in\[*}]]
 check {$bits == 544} "$bits bus_in pins"

@@ -32,7 +32,8 @@ $(T)/%: export EDGE_STRIP := 5
 $(T)/%: export CHANNEL := 6
 $(T)/%: export SPINE_WIDTH := 60
 $(T)/%: export PARTITION_HALO := 1
-$(T)/%: export PLL_HALO := 4
+PLL_HALO_UM := 4
+$(T)/%: export PLL_HALO := $(PLL_HALO_UM)
 $(T)/%: export TAP_CELL := TAPCELL_ASAP7_75t_R
 $(T)/%: export TAP_DISTANCE := 25
 
@@ -176,7 +177,8 @@ top-power-check: $(T)/5_grid.odb
 	tclsh flow/top/power_sources.tcl $(T)/reports/power_sources.toml signoff/pigfish_arb.toml check
 
 .PHONY: top-synth top-floorplan top-scan top-macros top-grid top-pins top-gplace top-stitch top-place top-cts \
-  top-groute top-droute top-eco top-finish top-views top-picture top-check top-check-bad top-clean \
+  top-groute top-droute top-eco top-finish top-views top-picture top-check top-check-bad top-check-routed \
+  top-check-routed-bad top-clean \
   top-power-sources top-power-check top-chains pigfish_arb-synth
 top-synth pigfish_arb-synth: $(T)/1_synth.v
 top-floorplan: $(T)/2_floorplan.odb
@@ -210,6 +212,22 @@ top-check-bad: export CHECK_CASE := tests/cases/top_moved_pll.tcl
 top-check-bad: $(T)/9_placed.odb
 	! $(PNR) -log $(T)/logs/check_top_bad.log tests/check_top_floorplan.tcl > /dev/null 2>&1
 	grep -c FAIL $(T)/logs/check_top_bad.log
+
+# the same check on the routed layout, where the PLL must also be free of signal wiring; the wire drawn
+# across it in the damaged copy must fail
+top-check-routed top-check-routed-bad: export DEF := $(T)/final.def
+top-check-routed top-check-routed-bad: export MACRO_LEFS := views/quadrant_pll.lef $(PARTITION_LEF)
+top-check-routed top-check-routed-bad: export BUMPS := $(T)/reports/bumps.tsv
+top-check-routed top-check-routed-bad: export ROUTED := 1
+
+top-check-routed: $(T)/final.def
+	$(call stage,tests/check_top_floorplan.tcl,$(T)/logs/check_top_routed.log)
+	grep -h "^check" $(T)/logs/check_top_routed.log
+
+top-check-routed-bad: export CHECK_CASE := tests/cases/top_wire_over_pll.tcl
+top-check-routed-bad: $(T)/final.def
+	! $(PNR) -log $(T)/logs/check_top_routed_bad.log tests/check_top_floorplan.tcl > /dev/null 2>&1
+	grep "signal shapes over the PLL" $(T)/logs/check_top_routed_bad.log
 
 top-clean:
 	rm -rf $(T)/synth $(T)/stamps $(T)/logs $(T)/reports $(T)/views $(T)/*.odb $(T)/*.def $(T)/*.v $(T)/*.spef \
