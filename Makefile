@@ -42,10 +42,11 @@ $(BUILD)/input_scheduler/views/input_scheduler_%.sdc: $(BUILD)/input_scheduler/1
 	  $(call stage,flow/common/write_sdc.tcl,$(BUILD)/input_scheduler/logs/sdc_$*.log)
 
 # hand-off views of both levels, with the PLL's: GDS, abstract, timing views, netlist, parasitics and constraints.
-# The kit has one set of extraction rules, so the slow and fast parasitics are the same file.
+# The kit has one set of extraction rules, so each level has one extraction, which serves every corner.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_PARTITION := $(foreach f,final.gds final.v final.spef views/input_scheduler.lef \
   $(foreach c,ss tt ff,views/input_scheduler_$(c).lib) $(foreach m,func shift,views/input_scheduler_$(m).sdc),$(BUILD)/input_scheduler/$(f))
+PLL_MODEL := models/quadrant_pll_pkg.sv models/quadrant_pll_model.sv
 .PHONY: handoff
 handoff: input_scheduler-finish input_scheduler-views $(HANDOFF_PARTITION)
 	$(MAKE) top-finish
@@ -54,12 +55,16 @@ handoff: input_scheduler-finish input_scheduler-views $(HANDOFF_PARTITION)
 	  folder=$(BUILD)/$$level; mkdir -p $(HANDOFF)/$$level; \
 	  cp $$folder/final.gds $(HANDOFF)/$$level/$$level.gds; \
 	  cp $$folder/final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $$folder/final.spef $(HANDOFF)/$$level/$$level.spef; \
 	  cp $$folder/views/$$level.lef $$folder/views/$$level*.lib $$folder/views/$$level*.sdc $(HANDOFF)/$$level/; \
-	  for corner in slow fast; do cp $$folder/final.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; done; \
 	done
 	mkdir -p $(HANDOFF)/quadrant_pll
-	cp views/quadrant_pll.lef views/quadrant_pll_*.lib $(HANDOFF)/quadrant_pll/
-	find $(HANDOFF) -type f | sort
+	cp views/quadrant_pll.lef views/quadrant_pll_*.lib $(PLL_MODEL) $(HANDOFF)/quadrant_pll/
+	python3 flow/top/pll_budgets.py $(BUILD)/pigfish_arb/reports/bumps.tsv $(PLL_HALO_UM) $(HANDOFF)/quadrant_pll/budgets.txt
+	commit="$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with local changes')"; \
+	  cd $(HANDOFF) && { echo "# hand-off views of commit $$commit"; \
+	  find . -type f ! -name manifest.txt | sort | xargs sha256sum; } > manifest.txt
+	cat $(HANDOFF)/manifest.txt
 
 # every level rebuilt from nothing to GDS, partition first, then the sign-off command at both levels and the
 # project's own checks; a build that fails stops it, a check that fails is counted and the rest still run
@@ -80,8 +85,21 @@ signoff:
 	check scan-shift-input_scheduler bash tests/scan_shift/run.sh $(BUILD)/input_scheduler/final.def input_scheduler; \
 	check scan-shift-pigfish_arb bash tests/scan_shift/run.sh $(BUILD)/pigfish_arb $(BUILD)/input_scheduler; \
 	check flat-timing bash tests/flat_timing/run.sh; \
+	check pll-keep-out $(MAKE) top-check-routed; \
+	check pll-keep-out-damaged $(MAKE) top-check-routed-bad; \
 	check targets python3 tests/targets/check.py; \
 	echo "failed:$${failed:- none}"; [ -z "$$failed" ]
+
+# the release bars at both levels on the layouts that make signoff built, where an open item fails
+RELEASE_LOG := $(BUILD)/release
+.PHONY: release
+release:
+	mkdir -p $(RELEASE_LOG)
+	for design in input_scheduler pigfish_arb; do \
+	  signoff run signoff/$$design.toml --release -j 7 --out $(RELEASE_LOG)/$$design > $(RELEASE_LOG)/$$design.log 2>&1 & \
+	done; wait
+	tail -n 3 $(RELEASE_LOG)/input_scheduler.log $(RELEASE_LOG)/pigfish_arb.log
+	grep -q "SIGNOFF PASS" $(RELEASE_LOG)/input_scheduler.log && grep -q "SIGNOFF PASS" $(RELEASE_LOG)/pigfish_arb.log
 
 # pictures of a stage's DEF: make picture DEF=... PNG=...
 picture:
