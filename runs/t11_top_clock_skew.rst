@@ -60,6 +60,10 @@ slack checks:
      - no change in the layout
      -
      - no
+   * - bound 15 ps, matcher region 20 um high instead of 50, so the north station stands 30 um nearer the PLL
+     - 31.3
+     - +83.5 / +8.3
+     - no
 
 The routed repair changed ten clock cells in its first round and none in its second. It counts each
 partition's clock pin with the insertion delay of its view, 62 ps of skew in its own terms, and so finds no
@@ -69,5 +73,10 @@ With the bound at 15 ps the late branch is gone. The spread at SS falls to 26.3 
 the north bus station now runs about 10 ps behind the other units (244.5 to 258.7 ps against a mean of 240).
 That station stands beyond the 50 um matcher region north of the PLL, so its branch carries more wire than
 the south station's, and wires speed up less than cells from SS to FF. The remaining 0.2 ps are listed in
-``signoff/pending``. Moving the matcher region off the line between the PLL and the north station would
-balance the stations' branches, but it changes the bus floorplan and was not tried.
+``signoff/pending``.
+
+A later attempt shrank the matcher region from 50 to 20 um, which brings the north station 30 um nearer the
+PLL without changing the bus floorplan. The tree builder then laid that branch out differently and the
+station ran early instead of late (port registers 14.2 ps ahead of the mean at FF), so the spread rose to
+31.3 ps and hold fell to +8.3 ps. The placement was not kept, since the length of the station's branch
+alone does not set the spread.
