@@ -1,0 +1,109 @@
+#!/bin/bash
+# usage: tests/view_check/run.sh [--self-test]
+set -u
+cd "$(dirname "$0")/../.."
+here=tests/view_check
+out=build/view_check
+tolerance=2.0
+expect=pass
+case ${1:-} in
+  "") ;;
+  --self-test) expect=fail ;;
+  *) echo "usage: $0 [--self-test]"; exit 2 ;;
+esac
+
+# kit and level settings as the Makefile has them
+setting() {
+  make -s --no-print-directory --eval='print-%: ; @echo $($*)' print-$1
+}
+lib_slow=$(setting LIB_SLOW)
+memory_libs=$(setting MACRO_LIBS)
+pll_slow=$(printf '%s\n' $(setting PLL_VIEWS) | grep '_ss\.lib$')
+partition_view=build/input_scheduler/views/input_scheduler_ss.lib
+top_view=build/pigfish_arb/views/pigfish_arb_ss.lib
+
+fail() {
+  echo "view check: FAIL ($1)"
+  exit 1
+}
+
+# the view session reads the constraints without a mode, so they take their own default
+unset SIGNOFF_MODE
+
+levels="input_scheduler pigfish_arb"
+results=$out
+if [ $expect = fail ]; then
+  levels="input_scheduler"
+  results=$out/self_test
+fi
+mkdir -p $results
+rm -rf $results/input_scheduler $results/pigfish_arb $results/report.txt
+
+# copies, so that a level rebuilt meanwhile does not mix into the sessions; physical cells have no timing view
+# and would link as black boxes
+physical='^\s*(FILLER|DECAP|TAPCELL)\w* \S+ \(\);$'
+for level in $levels; do
+  folder=$results/$level
+  mkdir -p $folder
+  for file in build/$level/final.v build/$level/final.spef constraints/$level.sdc; do
+    [ -s $file ] || fail "$file is missing"
+  done
+  grep -v -E "$physical" build/$level/final.v > $folder/routed.v
+  cp build/$level/final.spef $folder/routed.spef
+  grep -v '^set_driving_cell' constraints/$level.sdc > $folder/view.sdc
+done
+for file in $partition_view $top_view $pll_slow; do
+  [ -s $file ] || fail "$file is missing"
+done
+cp $partition_view $results/input_scheduler/view.lib
+[ -d $results/pigfish_arb ] && cp $top_view $results/pigfish_arb/view.lib
+
+# the self-test damages the copy of the partition's view
+if [ $expect = fail ]; then
+  python3 tests/cases/view_check_shifted_arc.py $results/input_scheduler/view.lib 'req_valid[1]' 20 \
+    || fail "the view could not be damaged"
+fi
+
+status=0
+for level in $levels; do
+  folder=$results/$level
+  if [ $level = input_scheduler ]; then
+    libs="$lib_slow $memory_libs"
+  else
+    # the top's routed timing goes through the partition's view, as in the view session
+    libs="$lib_slow $pll_slow $partition_view"
+  fi
+  start=$SECONDS
+  VIEW_DESIGN=$level VIEW_OUT=$folder VIEW_LIBS="$libs" VIEW_MODEL=$folder/view.lib \
+    VIEW_NETLIST=$folder/routed.v VIEW_SPEF=$folder/routed.spef VIEW_SDC=$folder/view.sdc \
+    sta -no_splash -exit -threads 4 $here/compare.tcl > $folder/session.log 2>&1
+  if [ $? -ne 0 ] || ! grep -q '^figures written' $folder/session.log; then
+    grep -E '^Error' $folder/session.log | head -5
+    echo "$level: the session stopped"
+    rm -f $folder/figures.tsv
+    status=1
+  elif grep -q -i 'black box' $folder/session.log; then
+    grep -i 'black box' $folder/session.log | head -5
+    echo "$level: cells without a timing view"
+    rm -f $folder/figures.tsv
+    status=1
+  fi
+  echo "$level: $((SECONDS - start)) s"
+done
+
+python3 $here/report.py $results $tolerance $levels
+[ $? -eq 0 ] && [ $status -eq 0 ]
+status=$?
+if [ $expect = pass ]; then
+  exit $status
+fi
+
+# the shifted arc must be reported, and no other port of the partition
+failed=$(grep -E '^input_scheduler .* FAIL' $results/report.txt)
+if [ $status -ne 0 ] && [ "$(printf '%s\n' "$failed" | grep -c .)" -eq 1 ] \
+  && printf '%s\n' "$failed" | grep -q -F 'req_valid[1]'; then
+  echo "view check self-test: PASS (the shifted arc of req_valid[1] is reported)"
+  exit 0
+fi
+echo "view check self-test: FAIL (the shifted arc of req_valid[1] was not reported alone)"
+exit 1
