@@ -85,6 +85,8 @@ signoff:
 	check scan-shift-input_scheduler bash tests/scan_shift/run.sh $(BUILD)/input_scheduler/final.def input_scheduler; \
 	check scan-shift-pigfish_arb bash tests/scan_shift/run.sh $(BUILD)/pigfish_arb $(BUILD)/input_scheduler; \
 	check flat-timing bash tests/flat_timing/run.sh; \
+	check view-check bash tests/view_check/run.sh; \
+	check view-check-damaged bash tests/view_check/run.sh --self-test; \
 	check pll-keep-out $(MAKE) top-check-routed; \
 	check pll-keep-out-damaged $(MAKE) top-check-routed-bad; \
 	check targets python3 tests/targets/check.py; \

@@ -153,8 +153,12 @@ $(T)/final.gds: $(T)/15_final.odb $(T)/stamps/partition_gds.sha
 	$(call merge_gds,pigfish_arb,$(T)/final.def,$(T),$@,fake.*|quadrant_pll|input_scheduler,$(PARTITION_GDS),input_scheduler)
 
 # timing views, one corner a session, and the constraints of each mode as written by the timer
+# the core clock starts at the PLL, so the views hang its arcs on an internal pin core_clk; rst_n is bounded
+# inside the block without clock latency and gets no arc
+TOP_ASYNC_INPUTS := rst_n
 $(T)/views/pigfish_arb_%.lib: $(T)/15_final.odb flow/common/views.tcl
-	export IN_DB=$(T)/15_final.odb SPEF=$(T)/final.spef OUT=$(T)/view VIEW=$@ VIEW_CORNER=$*; \
+	export IN_DB=$(T)/15_final.odb SPEF=$(T)/final.spef OUT=$(T)/view VIEW=$@ VIEW_CORNER=$* \
+	  VIEW_INTERNAL_CLOCK="u_pll clk_out core_clk" VIEW_ASYNC_INPUTS="$(TOP_ASYNC_INPUTS)"; \
 	  $(call stage,flow/common/views.tcl,$(T)/logs/view_$*.log)
 
 $(T)/views/pigfish_arb_%.sdc: $(T)/15_final.odb flow/common/write_sdc.tcl

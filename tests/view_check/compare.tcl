@@ -116,7 +116,7 @@ if {![$model is_leaf] || [get_full_name [get_lib_cells -of_objects $model]] ne $
 # the constraints' guard against replacing a referenced input delay remembers the routed level's pins, and a
 # pin of the wrapper can reuse one of their addresses
 set ::clock_arrival::referenced {}
-read_sdc $::env(VIEW_SDC)
+read_sdc [expr {[info exists ::env(VIEW_MODEL_SDC)] ? $::env(VIEW_MODEL_SDC) : $::env(VIEW_SDC)}]
 
 # arcs of the view by port, and view pins that the routed level lacks
 set arcs [dict create]
@@ -127,6 +127,7 @@ foreach edge [concat {*}[get_timing_edges -of_objects $model]] {
 }
 foreach pin [get_pins -of_objects $model] {
   set name [string range [get_full_name $pin] [string length u_model/] end]
+  if {[get_property $pin direction] eq "internal"} continue
   if {[get_ports -quiet $name] eq ""} {
     puts $figures [join [list model_only $name] \t]
   }

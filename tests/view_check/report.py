@@ -92,6 +92,13 @@ def check(level, lines):
     for problem in problems:
         lines.append(row(level, "-", "-", "-", "-", "-", "-", "-", "-", "FAIL: " + problem))
     routed, model = rows["routed"], rows["model"]
+    # ports that the view leaves without arcs on purpose, named by the run script
+    exempt = {}
+    exempt_path = results / level / "exempt.tsv"
+    if exempt_path.is_file():
+        for line in exempt_path.read_text().splitlines():
+            kind, port = line.split("\t")
+            exempt[port] = kind
     if mode is None or not routed or not model:
         lines.append(row(level, "-", "-", "-", "-", "-", "-", "-", "-", "FAIL: the figures are incomplete"))
         return "%s: incomplete figures" % level, False
@@ -112,6 +119,18 @@ def check(level, lines):
             continue
         _, kind, routed_values, _ = routed[port]
         _, model_kind, model_values, arcs = model[port]
+        if exempt.get(port) == "asynchronous":
+            if arcs:
+                notes[group].append("FAIL: asynchronous, yet the view has %d arcs on %s" % (arcs, port))
+            else:
+                notes[group].append("asynchronous, bounded inside the level, no arc in the view, not compared")
+            continue
+        if exempt.get(port) == "shift clock":
+            if figures(direction, routed_values) or figures(direction, model_values) or arcs:
+                notes[group].append("FAIL: %s is timed in this mode, yet listed as the shift clock" % port)
+            else:
+                notes[group].append("shift clock, reaches no register in this mode, not compared")
+            continue
         if kind != model_kind:
             notes[group].append("FAIL: %s is %s in the routed level, %s on the view" % (port, kind, model_kind))
             continue

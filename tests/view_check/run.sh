@@ -52,6 +52,14 @@ for level in $levels; do
   cp build/$level/final.spef $folder/routed.spef
   grep -v '^set_driving_cell' constraints/$level.sdc > $folder/view.sdc
 done
+
+# the top's core clock starts at the PLL, which its view replaces by the internal pin core_clk; its view has
+# no arc on the asynchronous inputs, and the views hold test_mode at 0, where scan_clk reaches no register
+if [ -d $results/pigfish_arb ]; then
+  sed 's#get_pins u_pll/clk_out#get_pins u_model/core_clk#' $results/pigfish_arb/view.sdc > $results/pigfish_arb/model.sdc
+  { for port in $(setting TOP_ASYNC_INPUTS); do printf 'asynchronous\t%s\n' $port; done
+    printf 'shift clock\tscan_clk\n'; } > $results/pigfish_arb/exempt.tsv
+fi
 for file in $partition_view $top_view $pll_slow; do
   [ -s $file ] || fail "$file is missing"
 done
@@ -74,7 +82,9 @@ for level in $levels; do
     libs="$lib_slow $pll_slow $partition_view"
   fi
   start=$SECONDS
-  VIEW_DESIGN=$level VIEW_OUT=$folder VIEW_LIBS="$libs" VIEW_MODEL=$folder/view.lib \
+  model_sdc=$folder/view.sdc
+  [ -s $folder/model.sdc ] && model_sdc=$folder/model.sdc
+  VIEW_DESIGN=$level VIEW_OUT=$folder VIEW_MODEL_SDC=$model_sdc VIEW_LIBS="$libs" VIEW_MODEL=$folder/view.lib \
     VIEW_NETLIST=$folder/routed.v VIEW_SPEF=$folder/routed.spef VIEW_SDC=$folder/view.sdc \
     sta -no_splash -exit -threads 4 $here/compare.tcl > $folder/session.log 2>&1
   if [ $? -ne 0 ] || ! grep -q '^figures written' $folder/session.log; then
