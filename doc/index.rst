@@ -8,6 +8,6 @@ units, clocking, resets, memories, deadline rules, floorplan, power and budgets.
 The `interface <interface.rst>`_ gives every port of ``pigfish_arb`` and
 ``input_scheduler``, the request and grant words and the order of events at the
 ports. The `integration notes <integration.rst>`_ give the clocks, resets, port
-budgets, pin sides, PLL supply and views that chip integration needs, and the
-`design review <design_review.rst>`_ lists the findings on the plan with their
-fixes and the tests that cover them.
+budgets, pin map, bumps and PLL supply, layers, scan chains and hand-off views
+that chip integration needs, and the `design review <design_review.rst>`_ lists
+the findings on the plan with their fixes and the tests that cover them.

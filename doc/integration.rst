@@ -2,11 +2,18 @@ pigfish-arb integration notes
 =============================
 
 pigfish_arb is a hard block of the fabric-element chip, placed once in each die
-quadrant, one per switching plane. It is delivered as a routed layout with its
-abstract and timing views, and it contains its own core PLL, which needs two
-dedicated supply bumps. These notes give what the chip must provide around it.
-The ports and their behaviour are specified in the interface document, and the
-block's floorplan and budgets are derived in the specification.
+quadrant, one per switching plane. It is delivered as a routed layout of
+273.942 x 342.360 um with its abstract and timing views, and it contains its own
+core PLL, which needs two dedicated supply bumps. These notes give what the chip
+must provide around it. The ports and their behaviour are specified in the
+interface document, and the block's floorplan and budgets are derived in the
+specification.
+
+Figures come from the layouts signed off in runs S5 (partition) and S7 (top),
+both built by the flow of commit c956311, and from those sign-off runs unless
+another run is named. The block is not signed off. Its sign-off is open on the
+partition's mutant score alone, and the top's register clock spread is 30.2 ps
+at FF against the project's own target of 30 ps (the README, section Status).
 
 Clocks
 ------
@@ -22,168 +29,736 @@ Clocks
      - in
      - 156.25 MHz PLL reference from the south edge, asynchronous to every
        other clock. It must run whenever the block is used, also while
-       ``rst_n`` is released, because the reset release and the lock check are
-       counted in ``ref_clk`` cycles.
+       ``rst_n`` is low and when it is released, because the reset release
+       and the lock wait are counted in ``ref_clk`` cycles.
    * - ``core_clk_out``
      - out
-     - The core clock taken from the block's clock tree, on the south edge.
+     - The core clock, taken from the block's clock tree at the south edge.
        The line-card and crossbar interface registers outside the block are
-       clocked from it. It leaves the tree at its root, so it runs ahead of
-       the port registers by the tree's insertion delay (below). Its
-       frequency follows the PLL settings, from 312.5 MHz to 830.078 MHz, and
-       it is undefined while the PLL relocks. In ``shift`` mode it carries
-       ``scan_clk``.
+       clocked from it. Its frequency follows the PLL settings, from
+       312.5 MHz to 830.078 MHz, and it is undefined while the PLL relocks.
+       In ``shift`` mode it carries ``scan_clk``.
    * - ``scan_clk``
      - in
      - 100 MHz test clock from a test pin, used in ``shift`` mode only.
 
 The block generates ``core_clk`` (1.205 ns, 830.078 MHz after reset) in
-``u_pll`` from ``ref_clk``. No clock other than ``ref_clk`` and ``scan_clk``
-enters the block. ``req_flush`` is high during every relock, so no request or
-grant is transferred while ``core_clk_out`` changes frequency after a settings
-word.
+``u_pll`` from ``ref_clk`` with N = 85 and M = 16. No clock other than
+``ref_clk`` and ``scan_clk`` enters the block. ``req_flush`` is high during
+every relock, so no request or grant is transferred while ``core_clk_out``
+changes frequency after a settings word.
+
+Core clock at core_clk_out
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk_out`` is driven by a ``BUFx12f`` beside its pin. The buffer's input
+is a leaf of the core clock tree, balanced like a register, so the edge at the
+pin follows the block's registers by the buffer and the pin wire. The
+constraints declare it as a generated clock of ratio 1 from ``u_pll/clk_out``
+in ``func`` and from the ``scan_clk`` port in ``shift``.
+
+The port budgets count from the clock edge at a reference register, which the
+constraints choose as the register nearest the mean clock arrival of the top's
+1,480 core-clock registers. The table gives that arrival and the edge at
+``core_clk_out``, both from ``u_pll/clk_out``, midway between early and late
+arrival and with the constraints' 5 fF on ``core_clk_out`` (run S7).
+
+.. list-table:: Clock arrival from the PLL output (run S7)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Corner
+     - Reference register
+     - ``core_clk_out``
+     - ``core_clk_out`` after the reference
+   * - SS, 0.63 V, 100 C
+     - 404.8 ps
+     - 442.0 ps
+     - 37.2 ps
+   * - TT, 0.70 V, 25 C
+     - 302.4 ps
+     - 329.6 ps
+     - 27.2 ps
+   * - FF, 0.77 V, 0 C
+     - 244.6 ps
+     - 266.2 ps
+     - 21.6 ps
+
+The top's registers arrive within 26.3 ps of each other at SS and 30.2 ps at FF.
+A flat timing session of the same layouts, which counts every partition
+register, puts the mean at 402.4 ps at SS and 234.1 ps at FF, with
+``core_clk_out`` 33.5 and 25.8 ps after it. There the partitions' own means
+lie from 392.3 to 414.2 ps at SS and from 225.4 to 241.7 ps at FF, against
+398.2 and 238.1 ps for the spine.
+
+A chip register clocked from ``core_clk_out`` through a chip clock path of
+delay D is therefore clocked D + 37 ps after the reference at SS and D + 22 ps
+after it at FF. The chip must count that delay against the setup side of the
+input budgets and the hold side of the output budgets, and may count it in
+favour of the other two.
 
 Resets
 ------
 
-``rst_n`` is active low and asserts asynchronously. It is released inside the
-block through one synchroniser per clock and needs no timing against any clock.
-The block leaves reset once the PLL has held lock for 64 ``ref_clk`` cycles,
-and ``req_flush`` falls on every port in that cycle. The block also resets its
-scheduling logic alone after a PLL settings word and after a loss of lock.
-Each of these resets voids the accepted requests that have not been granted and
-clears the class offsets, so the line cards must treat a rise of ``req_flush``
-as a loss of every outstanding request and write their class offsets again. The
-interface document gives the cycles.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 36 26
 
-In ``func`` mode ``test_mode`` and ``scan_en`` must be held at 0. In ``shift``
-mode both are 1, the PLL is bypassed and the 36 scan chains shift from
-``scan_in`` to ``scan_out`` on ``scan_clk``. ``test_mode`` may change only
-while ``rst_n`` is low, because it switches the core clock at a plain
-multiplexer that is not glitch-free.
+   * - Reset
+     - Asserted by
+     - Resets
+     - Seen at the ports
+   * - ``rst_n``
+     - Port ``rst_n``, low, asynchronous assertion
+     - The whole block: the ``ref_clk`` domain with the PLL control register
+       (back to 85/16), the settings handshake, the reset controller and,
+       through the scheduling reset, all scheduling logic. Memory contents
+       and the bus stations are not reset.
+     - ``req_flush`` high, ``req_ready`` and ``grant_valid`` low from the
+       fourth rising edge of ``core_clk`` after the fall, and from the fifth
+       edge of ``core_clk_out`` at power-up
+   * - Lock wait
+     - Release of ``rst_n`` and every load of the PLL control register
+     - Holds the scheduling reset until ``lock`` has been high for 64
+       consecutive ``ref_clk`` cycles, after 32 cycles in which it is
+       ignored. Without that within 4,096 ``ref_clk`` cycles (26.2 us) the
+       control register returns to 85/16 and the wait starts again.
+     - ``req_flush`` stays high at least 96 ``ref_clk`` cycles (614.4 ns)
+       after the load
+   * - Settings word
+     - A PLL settings word accepted in cycle t
+     - The scheduling reset, for the transfer of the word and the lock wait
+       at the new setting
+     - ``req_flush`` rises in cycle t + 9 and ``core_clk_out`` changes
+       frequency while it is high
+   * - Loss of lock
+     - ``lock`` falling at any time other than after a load
+     - The scheduling reset until lock has been stable again, with no
+       timeout
+     - ``req_flush`` rises in a cycle that is not fixed
+
+``req_flush`` is the ports' view of the scheduling reset. All 16 ports raise
+and drop it in the same cycle. Its rise voids every request accepted and not
+yet granted and clears the class offsets, so the line cards must treat a rise
+of ``req_flush`` as a loss of every outstanding request and write their class
+offsets again. The first cycle with ``req_flush`` low is cycle 0 of slot 0, and
+``req_ready`` is high in it. A loss of lock that never recovers needs
+``rst_n``. The interface document gives the cycles (sections Resets and PLL
+settings sequence).
+
+``rst_n`` is released inside the block through one synchroniser per clock. It
+has no port budget and needs no timing against any clock. The block bounds its
+own path from the pin to one core period. ``test_mode`` may change only while
+``rst_n`` is low, because it switches the core clock at a plain multiplexer
+that is not glitch-free.
 
 Port budgets
 ------------
 
-Each budget is the part of the clock period that the chip uses outside the
-port. It counts from the mean arrival of the core clock at the block's own
-port registers, as the constraints and the timing model give it. That mean lies
-about 0.54 ns after the edge at ``core_clk_out`` at the slow corner (run S2,
-insertion delay of the top's tree), so the chip's clock to its interface
-registers must carry the same delay for the budgets to hold.
+Each budget is the part of the clock period that the chip may use outside the
+port, counted from the edge at the reference register (Core clock at
+core_clk_out). The maximum bounds the setup side and the minimum the hold side.
+The slack is that of the top's sign-off (run S7), the worst port of the group at
+SS for setup and at FF for hold.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 15 40
+   :widths: 34 9 15 12 30
 
    * - Ports
      - Mode
-     - Outside the block
-   * - ``req_valid``, ``req_data`` (input delay)
+     - Maximum outside
+     - Minimum outside
+     - Slack, setup SS and hold FF
+   * - ``req_valid``, ``req_data`` (input)
      - ``func``
      - 600 ps of 1,205 ps
-   * - ``req_ready``, ``req_flush``, ``grant_valid``, ``grant_data`` (output
-       delay)
+     - 0
+     - +101.6 and +48.3 ps
+   * - ``req_ready``, ``req_flush``, ``grant_valid``, ``grant_data``
+       (output)
      - ``func``
-     - 600 ps of 1,205 ps
-   * - ``bus_in`` (input delay), ``bus_out`` (output delay)
+     - 600 ps
+     - 0
+     - +206.0 and +98.7 ps
+   * - ``bus_in`` (input)
      - ``func``
-     - 540 ps of 1,205 ps
-   * - ``scan_in``, ``scan_out`` and every other port
+     - 540 ps
+     - 0
+     - +207.1 and +22.3 ps
+   * - ``bus_out`` (output)
+     - ``func``
+     - 540 ps
+     - 0
+     - +241.4 and +70.8 ps
+   * - ``scan_in`` (input)
+     - ``func``
+     - 600 ps
+     - 0
+     - +76.0 and +25.1 ps
+   * - ``scan_out`` (output)
+     - ``func``
+     - 600 ps
+     - 0
+     - +92.1 and +90.6 ps
+   * - Request, bus and scan inputs
      - ``shift``
      - 3 ns of 10 ns
+     - 0
+     - +6,449.9 and +12.0 ps
+   * - Ready, flush, grant, bus and scan outputs
+     - ``shift``
+     - 3 ns
+     - 0
+     - +6,487.1 and +70.8 ps
 
-Setup uncertainty is 36 ps and hold uncertainty 8 ps, at the slow corner (SS,
-0.63 V, 100 C, 5% OCV) and the fast corner. ``rst_n`` is asynchronous, and the
-block bounds its internal path from the pin to one core period.
+``rst_n`` has no budget (section Resets). ``test_mode`` and ``scan_en`` are
+static in each mode and are held by case analysis. Setup uncertainty is 36 ps
+and hold uncertainty 8 ps, with a 5% derate (0.95 early, 1.05 late) at every
+corner. The budgets assume a ``BUFx4`` (R) driver at every input and 5 fF on
+every output.
+
+The scan ports carry the top's 600 ps in ``func`` like the other ports. Inside
+the block the partitions' scan pins carry 840 ps, which is these 600 ps and
+240 ps of wire to the north partitions, and their request and grant pins carry
+700 ps. The specification derives these in section Timing budgets. Flat timing
+of the layouts of runs S5 and S7 uses up to 792.9 ps of the 840 ps at a scan pin
+and 673.1 ps of the 700 ps at a request pin, at SS. The chip sees only the
+top's budgets.
 
 Pins
 ----
 
+The pin map below is read from the routed top of run S7. Every signal pin is
+0.2 um deep at the die edge.
+
+.. pin map, generated
+
+This table is generated by ``doc/pin_map.py`` from the PINS section of the routed
+top's DEF. Positions are pin centres in um from the block's lower-left corner,
+and the pitch is between neighbouring pins.
+
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 22 9 7 9 13 18 22
 
-   * - Edge
-     - Pins
-   * - West
-     - Ports 0 to 7: ``req_valid``, ``req_data``, ``req_ready``,
-       ``req_flush``, ``grant_valid``, ``grant_data``, in port and bit order
-   * - East
-     - Ports 8 to 15, the same signals
-   * - South
-     - ``bus_in`` on M7, in bit order around the block's vertical centre
-       line at the pitch given in the specification (section Bus).
-       ``ref_clk``, ``rst_n``, ``core_clk_out``, ``scan_clk``, ``test_mode``,
-       ``scan_en``, ``scan_in`` and ``scan_out`` near the centre line.
-   * - North
-     - ``bus_out`` on M7, every bit at the same x as its ``bus_in`` bit
+   * - Pins
+     - Edge
+     - Layer
+     - Count
+     - Pitch (um)
+     - Position (um)
+     - Order
+   * - ``bus_in``
+     - south
+     - M7
+     - 544
+     - 0.256
+     - x 67.472 to 206.480
+     - bit 0 first, bits rising west to east
+   * - ``bus_out``
+     - north
+     - M7
+     - 544
+     - 0.256
+     - x 67.472 to 206.480
+     - every bit at the x of its ``bus_in`` bit
+   * - ``scan_in``
+     - south
+     - M5
+     - 36
+     - 0.480
+     - x 117.756 to 134.556
+     - bit 0 first, bits rising west to east
+   * - ``scan_en``, ``test_mode``, ``scan_clk``, ``rst_n``, ``ref_clk``, ``core_clk_out``
+     - south
+     - M5
+     - 6
+     - 0.480
+     - x 135.036 to 137.436
+     - ``scan_en``, ``test_mode``, ``scan_clk``, ``rst_n``, ``ref_clk``, ``core_clk_out``, west to east
+   * - ``scan_out``
+     - south
+     - M5
+     - 36
+     - 0.480
+     - x 137.916 to 154.716
+     - bit 35 first, bits falling west to east
+   * - Port 0
+     - west
+     - M4
+     - 116
+     - 0.096 to 0.144
+     - y 291.228 to 276.108
+     - ``req_valid[0]``, ``req_ready[0]``, ``req_flush[0]``, ``req_data[0]`` to ``[63]``, ``grant_valid[0]``, ``grant_data[0]`` to ``[47]``, north to south
+   * - Port 1
+     - west
+     - M4
+     - 116
+     - 0.096 to 0.144
+     - y 275.964 to 260.844
+     - ``req_valid[1]``, ``req_ready[1]``, ``req_flush[1]``, ``req_data[64]`` to ``[127]``, ``grant_valid[1]``, ``grant_data[48]`` to ``[95]``, north to south
+   * - Port 2
+     - west
+     - M4
+     - 116
+     - 0.096 to 0.144
+     - y 206.700 to 191.580
+     - ``req_valid[2]``, ``req_ready[2]``, ``req_flush[2]``, ``req_data[128]`` to ``[191]``, ``grant_valid[2]``, ``grant_data[96]`` to ``[143]``, north to south
+   * - Port 3
+     - west
+     - M4
+     - 116
+     - 0.096 to 0.144
+     - y 191.436 to 176.316
+     - ``req_valid[3]``, ``req_ready[3]``, ``req_flush[3]``, ``req_data[192]`` to ``[255]``, ``grant_valid[3]``, ``grant_data[144]`` to ``[191]``, north to south
+   * - Port 4
+     - west
+     - M4
+     - 116
+     - 0.096 to 0.144
+     - y 122.124 to 107.004
+     - ``req_valid[4]``, ``req_ready[4]``, ``req_flush[4]``, ``req_data[256]`` to ``[319]``, ``grant_valid[4]``, ``grant_data[192]`` to ``[239]``, north to south
+   * - Port 5
+     - west
+     - M4
+     - 116
+     - 0.096 to 0.144
+     - y 106.860 to 91.740
+     - ``req_valid[5]``, ``req_ready[5]``, ``req_flush[5]``, ``req_data[320]`` to ``[383]``, ``grant_valid[5]``, ``grant_data[240]`` to ``[287]``, north to south
+   * - Port 6
+     - west
+     - M4
+     - 116
+     - 0.096 to 0.144
+     - y 37.548 to 22.428
+     - ``req_valid[6]``, ``req_ready[6]``, ``req_flush[6]``, ``req_data[384]`` to ``[447]``, ``grant_valid[6]``, ``grant_data[288]`` to ``[335]``, north to south
+   * - Port 7
+     - west
+     - M4
+     - 116
+     - 0.096 to 0.144
+     - y 22.284 to 7.164
+     - ``req_valid[7]``, ``req_ready[7]``, ``req_flush[7]``, ``req_data[448]`` to ``[511]``, ``grant_valid[7]``, ``grant_data[336]`` to ``[383]``, north to south
+   * - Port 8
+     - east
+     - M4
+     - 116
+     - 0.096 to 0.144
+     - y 291.228 to 276.108
+     - ``req_valid[8]``, ``req_ready[8]``, ``req_flush[8]``, ``req_data[512]`` to ``[575]``, ``grant_valid[8]``, ``grant_data[384]`` to ``[431]``, north to south
+   * - Port 9
+     - east
+     - M4
+     - 116
+     - 0.096 to 0.144
+     - y 275.964 to 260.844
+     - ``req_valid[9]``, ``req_ready[9]``, ``req_flush[9]``, ``req_data[576]`` to ``[639]``, ``grant_valid[9]``, ``grant_data[432]`` to ``[479]``, north to south
+   * - Port 10
+     - east
+     - M4
+     - 116
+     - 0.096 to 0.144
+     - y 206.700 to 191.580
+     - ``req_valid[10]``, ``req_ready[10]``, ``req_flush[10]``, ``req_data[640]`` to ``[703]``, ``grant_valid[10]``, ``grant_data[480]`` to ``[527]``, north to south
+   * - Port 11
+     - east
+     - M4
+     - 116
+     - 0.096 to 0.144
+     - y 191.436 to 176.316
+     - ``req_valid[11]``, ``req_ready[11]``, ``req_flush[11]``, ``req_data[704]`` to ``[767]``, ``grant_valid[11]``, ``grant_data[528]`` to ``[575]``, north to south
+   * - Port 12
+     - east
+     - M4
+     - 116
+     - 0.096 to 0.144
+     - y 122.124 to 107.004
+     - ``req_valid[12]``, ``req_ready[12]``, ``req_flush[12]``, ``req_data[768]`` to ``[831]``, ``grant_valid[12]``, ``grant_data[576]`` to ``[623]``, north to south
+   * - Port 13
+     - east
+     - M4
+     - 116
+     - 0.096 to 0.144
+     - y 106.860 to 91.740
+     - ``req_valid[13]``, ``req_ready[13]``, ``req_flush[13]``, ``req_data[832]`` to ``[895]``, ``grant_valid[13]``, ``grant_data[624]`` to ``[671]``, north to south
+   * - Port 14
+     - east
+     - M4
+     - 116
+     - 0.096 to 0.144
+     - y 37.548 to 22.428
+     - ``req_valid[14]``, ``req_ready[14]``, ``req_flush[14]``, ``req_data[896]`` to ``[959]``, ``grant_valid[14]``, ``grant_data[672]`` to ``[719]``, north to south
+   * - Port 15
+     - east
+     - M4
+     - 116
+     - 0.096 to 0.144
+     - y 22.284 to 7.164
+     - ``req_valid[15]``, ``req_ready[15]``, ``req_flush[15]``, ``req_data[960]`` to ``[1023]``, ``grant_valid[15]``, ``grant_data[720]`` to ``[767]``, north to south
+   * - ``VDD``
+     - over the block
+     - M9
+     - 54 straps
+     - 5.000
+     - x 4.968 to 271.468, y 0.531 to 341.829
+     - vertical straps
+   * - ``VSS``
+     - over the block
+     - M9
+     - 54 straps
+     - 5.000
+     - x 2.468 to 268.968, y 0.531 to 341.829
+     - vertical straps
+   * - ``VDD_PLL``
+     - over the block
+     - M9
+     - 14 straps
+     - 2.500
+     - x 104.968 to 168.968, y 156.168 to 186.168
+     - vertical straps
 
-The bus enters and leaves in bit order at the same x, so the crossbar side can
-route it straight through the quadrant. The block uses every layer up to M9
-over its whole area, M1 to M7 for signals and M8 and M9 for power, and leaves no
-routing channel over it for the chip.
+.. end of pin map
 
-PLL supply and bumps
---------------------
+The bus enters and leaves in bit order at the same x, over about 139 um around
+the block's vertical centre line at x = 136.971 um, so the crossbar side can
+route it straight through the quadrant. The clock, reset and test pins lie on
+M5 under the ``bus_in`` pins, between x = 117.756 and 154.716 um, with
+``ref_clk`` on the centre line and ``core_clk_out`` next to it. The two ports
+of a partition lie together at its outer edge, and the east edge repeats the
+west edge's y positions for ports 8 to 15.
 
-``u_pll`` (cell ``quadrant_pll``, 30 x 24 um) sits at the block's centre, in
-the spine. It has a 4 um cell-free halo, and no signal or core power strap
-crosses it below M8. It is supplied from its own rail ``VDD_PLL`` at core
-voltage, which draws 3 mW. ``VDD_PLL`` is not connected to VDD inside the block.
+Power and bumps
+---------------
 
-The block's power grid is fed from a bump grid of VDD and VSS at 50 um pitch,
-aligned so that the PLL centre lies midway between two sites of one row. Those
-two sites, 25 um west and 25 um east of the PLL centre and 10 um outside its
-edges, are the ``VDD_PLL`` bumps. The chip's bump map must use the block's grid
-and give these two sites to ``VDD_PLL``, connected to a supply at core voltage.
-Every other site of the block carries VDD or VSS. The specification lists the
-42 sites and their nets (section Power).
+The block's grid is fed from a bump grid of VDD and VSS at 50 um pitch with
+16 um pads, aligned so that the PLL centre lies midway between two sites of one
+row. Those two sites, 25 um west and 25 um east of the PLL centre and 10 um
+outside its edges, are the ``VDD_PLL`` bumps. The chip's bump map must use the
+block's grid and give these two sites to ``VDD_PLL``, connected to a supply at
+core voltage. ``VDD_PLL`` is not connected to VDD inside the block.
+
+.. list-table:: Bump sites over the block (run S7, north at the top)
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - y (um)
+     - x 11.968
+     - x 61.968
+     - x 111.968
+     - x 161.968
+     - x 211.968
+     - x 261.968
+   * - 321.168
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 271.168
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 221.168
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 171.168
+     - VSS
+     - VDD
+     - ``VDD_PLL``
+     - ``VDD_PLL``
+     - VSS
+     - VDD
+   * - 121.168
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 71.168
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 21.168
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+The 42 sites are 20 VDD, 20 VSS and 2 ``VDD_PLL``. Each VDD or VSS pad lands on
+three M9 straps of its net, and each ``VDD_PLL`` pad on six. The sign-off IR
+analysis feeds each rail at points every 1.5 um along the M9 straps under its
+pads, 600 points each for VDD and VSS and 120 for ``VDD_PLL``. These points are
+written from the grid stage's bump map, and the clean checkout of commit
+6d8df9f found the sign-off configuration equal to it (the run record of S5 to
+S7, section Clean checkout).
+
+The PLL draws 3 mW from ``VDD_PLL``, about 4.3 mA at 0.7 V. The whole block
+draws 265.9 mW at TT on the bench workload (run S7). That figure counts each
+partition with the 31.96 mW of its own run (S5), of which 28.67 mW is memory
+power, and the PLL with its 3 mW, so it is an estimate (section Estimates).
 
 The static IR-drop limit is 2% per rail, counted from the bumps, for VDD, VSS
 and ``VDD_PLL`` alike. It is shared as 0.4% inside a partition and 1.6% in the
-top level.
+top level. The analysis runs at TT (0.7 V) with ideal supplies at the feed
+points, so the drop in the bumps, the package and the chip's grid is not
+included.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+   :widths: 16 34 30 20
+
+   * - Rail
+     - Top (run S7)
+     - Partition (run S5)
+     - Sum, limit 2%
+   * - VDD
+     - 1.28%, 8.99 mV, in ``u_sched_0``
+     - 0.12%, 0.84 mV
+     - 1.40%
+   * - VSS
+     - 1.44%, 10.1 mV, in ``u_sched_4``
+     - 0.17%, 1.19 mV, at a register file
+     - 1.61%
+   * - ``VDD_PLL``
+     - 0.61%, 4.28 mV, at ``u_pll``
+     -
+     - 0.61%
+
+Layers and keep-outs
+--------------------
+
+The block uses every metal layer over its whole area. Its abstract obstructs
+M1 to M9 over the full outline, so the chip may route no wire and place no
+cell, strap or fill over the block, and reaches its pins at the edges only.
+The chip's bumps above M9 land on the block's M9 supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Layer
+     - Use in the block
+   * - M1
+     - Cell pins and supply rails. No signal is routed on it.
+   * - M2, M3
+     - Signals at both levels, M2 supply rails
+   * - M4
+     - Signals and clock, the partitions' pins and the line-card port pins
+   * - M5
+     - Signals and clock, the partitions' supply straps (their supply pins),
+       spine straps of each net every 2.7 um, the PLL's pins, and the clock,
+       reset and test pins
+   * - M6, M7
+     - Top-level signals and clock, the bus between the stations, and the bus
+       pins on M7
+   * - M8
+     - Power mesh, 2.0 um straps with VDD and VSS alternating every 3 um,
+       and the ``VDD_PLL`` rows across the PLL
+   * - M9
+     - Power mesh and the supply pins, 1.5 um straps with VDD and VSS
+       alternating every 2.5 um, and the ``VDD_PLL`` straps under its pads
+       and over the PLL
+
+The router is set to M2 to M7 for the top's signals and M4 to M7 for its clock
+tree, and to M2 to M5 and M3 to M5 in the partitions. The partitions' abstract
+obstructs M1 to M5. Routed signal wire of the top lies on M2 to M7 only, most
+of it on M3, M5 and M7 (run S7).
+
+``u_pll`` (cell ``quadrant_pll``, 30 x 24 um) is placed at the block's centre
+with its lower-left corner at (121.968, 159.168) um and its centre at
+(136.968, 171.168) um. A 4 um halo keeps every cell out of (117.968, 155.168)
+to (155.968, 187.168) um. Routing blockages on M1 to M7 cover the PLL outline,
+and on M5 they stop 0.3 um short of its north and south edges, where its pins
+are reached. No signal and no core power strap crosses the PLL below M8. These
+keep-outs lie inside the block and ask nothing of the chip.
+
+Test mode and scan chains
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 13 13 62
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Operation
+   * - ``func``
+     - 0
+     - 0
+     - Core clock from the PLL
+   * - ``shift``
+     - 1
+     - 1
+     - Core clock from ``scan_clk`` at 100 MHz, PLL bypassed, clock gates
+       forced open, every chain shifts. The scheduling reset follows ``rst_n``
+       only and ``lock`` is ignored.
+
+The 36 chains run from ``scan_in[n]`` to ``scan_out[n]``. Every chain is
+non-inverting from port to port, although every stage inverts. Shift time is
+set by the longest chain, 566 flops, which is 5.66 us per load at 100 MHz. In
+``shift`` the registers are clocked 569.5 ps (SS) and 324.6 ps (FF) after the
+edge at ``scan_clk``, and ``core_clk_out`` follows them as in ``func`` (run
+S7).
+
+.. list-table:: Scan chains (chain reports of the layouts of runs S5 and S7)
+   :header-rows: 1
+   :widths: 32 38 30
+
+   * - Port bits
+     - Chain
+     - Flops
+   * - 4k and 4k+2, k from 0 to 7
+     - Chains 0 and 2 of partition ``u_sched_k``
+     - 565 each
+   * - 4k+1 and 4k+3
+     - Chains 1 and 3 of partition ``u_sched_k``
+     - 566 each
+   * - 32 and 34
+     - Spine
+     - 364 each
+   * - 33 and 35
+     - Spine
+     - 365 each
+
+The chains hold 19,554 flops, a mean of 543.2. The longest, 566 flops, is 4.2%
+over the mean, and the shortest, 364 flops, is 35.7% under the longest. The
+flops left off the chains, because the kit has no scan flop with an
+asynchronous reset, are listed in the specification (section Test modes and
+scan).
+
+Shift was checked through every chain of the routed top by the project's own
+scan check (the run record of S5 to S7, section Clean checkout). The block
+defines no capture mode. A capture cycle with ``test_mode`` 1 and ``scan_en`` 0
+is neither constrained nor checked.
 
 Views handed over
 -----------------
 
+``make handoff`` writes the views of each level to ``build/handoff/<level>/``,
+named after the level (``pigfish_arb`` or ``input_scheduler``), and those of
+the PLL to ``build/handoff/quadrant_pll/``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 18 26 56
 
    * - View
+     - Files of each level
      - Contents
-   * - GDS
-     - The routed block with its partitions merged in
+   * - Layout (GDS)
+     - ``<level>.gds``
+     - The routed layout. The top's holds the eight partitions merged in.
+       The memories and ``quadrant_pll`` are empty cells, because their kit
+       and data-sheet views have no layout, so the chip must fill them from
+       the memories' and the PLL's own layouts.
    * - Abstract (LEF)
-     - Outline, signal pins, routing obstructions and the VDD, VSS and
-       ``VDD_PLL`` supply pins
+     - ``<level>.lef``
+     - Outline, signal pins, supply pins (VDD, VSS and ``VDD_PLL`` on M9 at
+       the top, VDD and VSS on M5 in the partition) and the obstructions
    * - Timing model (Liberty)
-     - Port timing of the block in ``func`` and ``shift`` at the slow and fast
-       corners
+     - ``<level>_ss.lib``, ``<level>_tt.lib``, ``<level>_ff.lib``
+     - Timing model of the routed level at SS, TT and FF, written with the
+       functional clock. The partition's holds setup, hold and
+       clock-to-output arcs at its ``clk`` pin. The top's holds no arc at
+       its core-clock ports, because ``core_clk`` starts inside the block at
+       ``u_pll/clk_out``. It gives their pin capacitances, the ``ref_clk``
+       insertion delay and the check of ``rst_n`` against ``ref_clk``, so
+       the core-clock ports are timed against the port budgets.
    * - Netlist
-     - The routed gate-level netlist, with partitions, memories and ``u_pll``
-       as instances
+     - ``<level>.v``
+     - The routed gate-level netlist. The top's holds the partitions and
+       ``u_pll`` as instances and the partition's holds the memories. Both
+       include the filler, decap and tap cells, which have no timing view.
    * - Parasitics (SPEF)
-     - Extracted parasitics of the top level and of each partition
+     - ``<level>.spef``
+     - One extraction per level, which serves every corner, because the kit
+       has one set of extraction rules. The top's holds the top's nets with
+       each partition as an instance, so flat analysis reads the partition's
+       extraction once for each of the eight.
    * - Constraints (SDC)
-     - The block's constraints for ``func`` and ``shift``
-   * - PLL views
-     - Abstract and timing views of ``quadrant_pll`` written from its data
-       sheet (30 x 24 um, 12 control pins with 100 ps setup and 40 ps hold to
-       ``ref_clk``, asynchronous ``lock``, ``clk_out`` as clock source)
-   * - Budgets
-     - The port budgets above and the partition budgets of the specification
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - The constraints of each mode as the timer holds them on the final
+       layout, with the reference register of the port budgets named
+   * - PLL
+     - ``quadrant_pll.lef``, ``quadrant_pll_ss.lib``,
+       ``quadrant_pll_tt.lib``, ``quadrant_pll_ff.lib``,
+       ``quadrant_pll_model.sv``, ``quadrant_pll_pkg.sv``
+     - Abstract and timing views written from the PLL's data sheet by
+       ``views/make_pll_views.py``, and the simulation model with its
+       package (below)
+
+Simulation of the netlists also needs the kit's memory models and the
+project's model of ``fakeregfile_32x46`` in ``models/``, because the kit's
+register-file model has the wrong ports. ``make handoff`` does not copy them.
+
+.. list-table:: quadrant_pll as integrated
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Value
+   * - Size and pins
+     - 30 x 24 um. ``ctrl[11:0]``, ``ref_clk`` and ``lock`` on M5 at its
+       south edge, ``clk_out`` on M5 at its north edge.
+   * - Control pins
+     - 100 ps setup and 40 ps hold to the rising edge of ``ref_clk`` at every
+       corner. The block meets them with 6.02 ns of setup slack at SS and
+       12.0 ps of hold slack at FF (run S7).
+   * - ``lock``
+     - Asynchronous, with no timing arc. It reaches a two-flop synchroniser
+       in the ``ref_clk`` domain through a wire bounded to 1.205 ns.
+   * - ``clk_out``
+     - Root of the core clock tree, taken as an ideal source because the
+       views give no arc from ``ref_clk``. At most 12 fF and 60 ps
+       transition.
+   * - Supply
+     - ``VDD_PLL`` at core voltage, 3 mW from the data sheet, and VSS shared
+       with the core. Supply bars on M8 across its width, ``VDD_PLL`` at 3.0
+       and 15.0 um and VSS at 9.0 and 21.0 um from its south edge, 1.6 um
+       wide. Its Liberty states a leakage of 2 uW only, and the 3 mW is
+       entered in the sign-off configuration.
+   * - Bumps
+     - The two ``VDD_PLL`` sites at (111.968, 171.168) and (161.968,
+       171.168) um
+   * - Halo and blockage
+     - 4 um placement halo, routing blockage on M1 to M7 over its outline
+   * - Model
+     - Locks only to the accepted settings of the specification. Lock falls
+       40 ns after a control change (data-sheet maximum 100 ns) and returns
+       400 ns later. ``clk_out`` stays low until the first lock.
 
 Estimates
 ---------
 
 The kit's memory views (``fakeram_256x64``, ``fakeram7_256x32`` and
-``fakeregfile_32x46``) are abstracts with a typical corner only. Every figure
-that rests on them is an estimate and is marked as such where it is reported.
-This covers the memory power (2.5 mW, 1.5 mW and 0.6 mW per instance, 66.4 mW
-for the 48 memories), the IR drop near the memories, and the timing of paths
-into and out of the memories at the slow and fast corners. The partition
-constraints apply twice the usual derate to the memories for this reason. The
-PLL views are written from the data sheet, not characterised, so the timing of
-the control and lock paths holds only against those views.
+``fakeregfile_32x46``) are abstracts with a typical corner only, and the PLL's
+views are written from its data sheet, not characterised. Every figure that
+rests on them is an estimate:
+
+- Timing of paths into and out of the memories at SS and FF, in the sign-off
+  runs, in flat timing and in the partition's Liberty views. The
+  partition's constraints give the memories twice the usual derate (0.90 early
+  and 1.10 late) for this reason.
+- Memory power, 28.67 mW of each partition's 31.96 mW (run S5), and with it
+  the block's 265.9 mW (run S7).
+- Every static IR drop in Power and bumps, because the partition's VSS drop
+  peaks at a register file and the top's drops peak inside the partitions,
+  whose current is mostly memory current.
+- The PLL's control timing, its 3 mW and the ``VDD_PLL`` drop, and the lock
+  behaviour of its model.

@@ -1195,7 +1195,7 @@ partition has 0.4% and the top 1.6%, which are 2.8 mV and 11.2 mV.
 the path from its two bumps to its pins may have at most about 2.6 ohm. The IR
 analysis reports the core drop at the matcher and the ``VDD_PLL`` drop. In run
 T7 every partition is counted with the 31.92 mW of its own run, 265.7 mW in
-all.
+all (estimate: typical-only memory views).
 
 .. list-table:: Static IR drop
    :header-rows: 1
@@ -1225,6 +1225,9 @@ all.
      - 0.15%
      - 0.4%
      - S1
+
+Every drop in this table is an estimate, because the current drawn near and
+under the memories comes from their typical-only views.
 
 .. list-table:: Macro power
    :header-rows: 1
@@ -1258,7 +1261,9 @@ Timing budgets
 --------------
 
 Timing is closed at 1.205 ns at SS, 0.63 V, 100 C with 5% OCV, and hold also at
-FF, with 36 ps setup and 8 ps hold uncertainty. Port budgets are given as the
+FF, with 36 ps setup and 8 ps hold uncertainty. Paths into and out of the
+memories are timed against their typical-only views with twice the derate, so
+their slack at SS and FF is an estimate. Port budgets are given as the
 delay outside the port, against the mean arrival of the clock at the port
 registers. The same clock leaves on ``core_clk_out``.
 
