@@ -673,13 +673,18 @@ the PLL to ``build/handoff/quadrant_pll/``.
        the top, VDD and VSS on M5 in the partition) and the obstructions
    * - Timing model (Liberty)
      - ``<level>_ss.lib``, ``<level>_tt.lib``, ``<level>_ff.lib``
-     - Timing model of the routed level at SS, TT and FF, written with the
-       functional clock. The partition's holds setup, hold and
-       clock-to-output arcs at its ``clk`` pin. The top's holds no arc at
-       its core-clock ports, because ``core_clk`` starts inside the block at
-       ``u_pll/clk_out``. It gives their pin capacitances, the ``ref_clk``
-       insertion delay and the check of ``rst_n`` against ``ref_clk``, so
-       the core-clock ports are timed against the port budgets.
+     - Timing model of the routed level at SS, TT and FF, each written with
+       only its own corner loaded, from the level's constraints without their
+       input drivers and with ``test_mode`` at 0. The partition's holds
+       setup, hold and clock-to-output arcs at its ``clk`` pin. Because the
+       top's core clock starts inside the block at ``u_pll/clk_out``, the
+       top's view holds its core-clock arcs at an internal pin ``core_clk``,
+       which the chip's constraints must make the core clock's source
+       (``create_clock -period 1205 [get_pins <instance>/core_clk]``). The
+       arc from ``core_clk`` to ``core_clk_out`` gives the forwarded edge.
+       ``rst_n`` has no arc (section Resets), and ``scan_clk`` reaches no
+       register with ``test_mode`` at 0, so ``shift`` timing at the chip
+       needs the netlist, parasitics and ``shift`` constraints.
    * - Netlist
      - ``<level>.v``
      - The routed gate-level netlist. The top's holds the partitions and
@@ -698,10 +703,13 @@ the PLL to ``build/handoff/quadrant_pll/``.
    * - PLL
      - ``quadrant_pll.lef``, ``quadrant_pll_ss.lib``,
        ``quadrant_pll_tt.lib``, ``quadrant_pll_ff.lib``,
-       ``quadrant_pll_model.sv``, ``quadrant_pll_pkg.sv``
+       ``quadrant_pll_model.sv``, ``quadrant_pll_pkg.sv``, ``budgets.txt``
      - Abstract and timing views written from the PLL's data sheet by
-       ``views/make_pll_views.py``, and the simulation model with its
-       package (below)
+       ``views/make_pll_views.py``, the simulation model with its package,
+       and the budgets below as a text file
+   * - Manifest
+     - ``manifest.txt``
+     - The commit the views were built from and the checksum of every file
 
 Simulation of the netlists also needs the kit's memory models and the
 project's model of ``fakeregfile_32x46`` in ``models/``, because the kit's
