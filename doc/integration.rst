@@ -11,9 +11,11 @@ specification.
 
 Figures come from the layouts signed off in runs S5 (partition) and S7 (top),
 both built by the flow of commit c956311, and from those sign-off runs unless
-another run is named. The block is not signed off. Its sign-off is open on the
-partition's mutant score alone, and the top's register clock spread is 30.2 ps
-at FF against the project's own target of 30 ps (the README, section Status).
+another run is named. The release run R1 of release 1.0 rebuilt both layouts
+unchanged from a clean checkout. The block is not signed off. Its sign-off is
+open on the partition's mutant score alone, and the top's register clock
+spread is 30.2 ps at FF against the project's own target of 30 ps (the README,
+section Release 1.0).
 
 Clocks
 ------
@@ -710,6 +712,12 @@ the PLL to ``build/handoff/quadrant_pll/``.
    * - Manifest
      - ``manifest.txt``
      - The commit the views were built from and the checksum of every file
+
+The project's view check compares each level's SS view with the routed
+level's own timing under the same constraints, port by port. In run R1 the
+largest difference was 0.58 ps in the partition and 1.26 ps at the top, against
+a tolerance of 2 ps. The TT and FF views and the clock insertion delay are not
+compared.
 
 Simulation of the netlists also needs the kit's memory models and the
 project's model of ``fakeregfile_32x46`` in ``models/``, because the kit's

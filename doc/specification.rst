@@ -1194,7 +1194,7 @@ partition has 0.4% and the top 1.6%, which are 2.8 mV and 11.2 mV.
 ``VDD_PLL`` has the top's 1.6%. The PLL draws 3 mW, about 4.3 mA at 0.7 V, so
 the path from its two bumps to its pins may have at most about 2.6 ohm. The IR
 analysis reports the core drop at the matcher and the ``VDD_PLL`` drop. In run
-T7 every partition is counted with the 31.92 mW of its own run, 265.7 mW in
+S7 every partition is counted with the 31.96 mW of its own run S5, 265.9 mW in
 all (estimate: typical-only memory views).
 
 .. list-table:: Static IR drop
@@ -1206,26 +1206,28 @@ all (estimate: typical-only memory views).
      - Limit
      - Run
    * - VDD
-     - 1.35%
+     - 1.28%
      - 1.6%
-     - T7
+     - S7
    * - VSS
-     - 1.40%
+     - 1.44%
      - 1.6%
-     - T7
+     - S7
    * - ``VDD_PLL``
      - 0.61%
      - 1.6%
-     - T7
-   * - Matcher, VDD and VSS
-     - 0.75% and 0.94%
+     - S7
+   * - Matcher, VDD
+     - 0.67%
      - 1.6%
-     - T7
-   * - Partition
-     - 0.15%
+     - R1
+   * - Partition, VDD and VSS
+     - 0.12% and 0.17%
      - 0.4%
-     - S1
+     - S5
 
+The release run R1 rebuilt the layouts of runs S5 and S7 unchanged and gave
+the same drops.
 Every drop in this table is an estimate, because the current drawn near and
 under the memories comes from their typical-only views.
 
@@ -1254,8 +1256,10 @@ under the memories comes from their typical-only views.
      - 3 mW
      - 3.0 mW (``VDD_PLL``)
 
-The memory figures are estimates, because the kit's memory views are abstracts
-with a typical corner only.
+The memory figures are the plan's estimates. Sign-off's power analysis of run
+S5 counts 28.67 mW of memory power in each partition at the bench workload's
+activity, about 229 mW for the 48 memories, from the memories' typical-only
+views, so that figure is an estimate too.
 
 Timing budgets
 --------------
@@ -1296,7 +1300,8 @@ edge. In ``func`` they carry the top's 600 ps port budget and up to 340 um of
 buffered wire to the partitions at the north end. At about 0.7 ps per um that
 wire takes 240 ps, so the partition sees 840 ps outside its scan pins. The
 inside of a scan path is a single flop and its wire, which fits the 329 ps
-left with room to spare. Flat timing of run S2 measured up to 780 ps outside.
+left with room to spare. Flat timing of the release run R1 measured up to
+792.9 ps outside, at ``u_sched_4/scan_in[0]``.
 
 .. list-table:: Partition port budgets
    :header-rows: 1
