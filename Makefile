@@ -86,6 +86,7 @@ signoff:
 	check scan-shift-pigfish_arb bash tests/scan_shift/run.sh $(BUILD)/pigfish_arb $(BUILD)/input_scheduler; \
 	check flat-timing bash tests/flat_timing/run.sh; \
 	check view-check bash tests/view_check/run.sh; \
+	check view-check-ff bash tests/view_check/run.sh --corner ff; \
 	check view-check-damaged bash tests/view_check/run.sh --self-test; \
 	check pll-keep-out $(MAKE) top-check-routed; \
 	check pll-keep-out-damaged $(MAKE) top-check-routed-bad; \

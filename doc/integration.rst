@@ -716,8 +716,9 @@ the PLL to ``build/handoff/quadrant_pll/``.
 The project's view check compares each level's SS view with the routed
 level's own timing under the same constraints, port by port. In run R1 the
 largest difference was 0.58 ps in the partition and 1.26 ps at the top, against
-a tolerance of 2 ps. The TT and FF views and the clock insertion delay are not
-compared.
+a tolerance of 2 ps. The check was extended to the FF views after release 1.0
+and gave 0.34 ps and 0.71 ps on the same layouts. The TT views and the clock
+insertion delay are not compared.
 
 Simulation of the netlists also needs the kit's memory models and the
 project's model of ``fakeregfile_32x46`` in ``models/``, because the kit's

@@ -254,6 +254,15 @@ routed level's own timing:
 The tolerance is 2 ps. At the top, ``rst_n`` (no arc) and ``scan_clk`` (no register with ``test_mode`` at
 0) are listed and not compared. Clock insertion delay itself and the views at TT and FF are not compared.
 
+After R1 the check was extended to the FF views (``--corner ff``) and run on the same layouts, rebuilt from
+the same commit:
+
+.. code-block:: text
+
+   input_scheduler (mode flow): 280 ports, 1116 figures compared (rise and fall apart), largest difference +0.34 ps at scan_out[0] output max fall
+   pigfish_arb (mode flow): 3022 ports, 12066 figures compared (rise and fall apart), largest difference +0.71 ps at bus_out[133] output max fall
+   view check: PASS (build/view_check/ff/report.txt)
+
 Not run
 -------
 

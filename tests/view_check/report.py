@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: report.py RESULTS TOLERANCE LEVEL...
+# usage: report.py RESULTS TOLERANCE CORNER LEVEL...
 import re
 import sys
 from collections import defaultdict
@@ -7,7 +7,8 @@ from pathlib import Path
 
 results = Path(sys.argv[1])
 tolerance = float(sys.argv[2])
-levels = sys.argv[3:]
+corner = sys.argv[3]
+levels = sys.argv[4:]
 
 FIGURES = {"input": ("setup", "hold"), "output": ("output max", "output min")}
 SHORT = {"input": "in", "output": "out"}
@@ -233,7 +234,7 @@ def check(level, lines):
 
 
 lines = [
-    "Timing views against the routed levels at SS. Figures in ps from the clock edge at the level's clock port:",
+    "Timing views against the routed levels at %s. Figures in ps from the clock edge at the level's clock port:" % corner,
     "setup and hold are the latest and earliest arrival at an input that meet the check, output max and min the",
     "clock-to-output times. diff is view minus routed, tolerance %.1f ps." % tolerance,
     "",

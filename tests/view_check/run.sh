@@ -1,26 +1,38 @@
 #!/bin/bash
-# usage: tests/view_check/run.sh [--self-test]
+# usage: tests/view_check/run.sh [--self-test] [--corner ss|ff]
 set -u
 cd "$(dirname "$0")/../.."
 here=tests/view_check
-out=build/view_check
 tolerance=2.0
 expect=pass
-case ${1:-} in
-  "") ;;
-  --self-test) expect=fail ;;
-  *) echo "usage: $0 [--self-test]"; exit 2 ;;
-esac
+corner=ss
+usage() {
+  echo "usage: $0 [--self-test] [--corner ss|ff]"
+  exit 2
+}
+while [ $# -gt 0 ]; do
+  case $1 in
+    --self-test) expect=fail ;;
+    --corner) [ $# -ge 2 ] || usage; corner=$2; shift ;;
+    *) usage ;;
+  esac
+  shift
+done
 
 # kit and level settings as the Makefile has them
 setting() {
   make -s --no-print-directory --eval='print-%: ; @echo $($*)' print-$1
 }
-lib_slow=$(setting LIB_SLOW)
+case $corner in
+  ss) kit_libs=$(setting LIB_SLOW) ;;
+  ff) kit_libs=$(setting LIB_FAST) ;;
+  *) usage ;;
+esac
 memory_libs=$(setting MACRO_LIBS)
-pll_slow=$(printf '%s\n' $(setting PLL_VIEWS) | grep '_ss\.lib$')
-partition_view=build/input_scheduler/views/input_scheduler_ss.lib
-top_view=build/pigfish_arb/views/pigfish_arb_ss.lib
+pll_lib=$(printf '%s\n' $(setting PLL_VIEWS) | grep "_$corner\.lib$")
+partition_view=build/input_scheduler/views/input_scheduler_$corner.lib
+top_view=build/pigfish_arb/views/pigfish_arb_$corner.lib
+out=build/view_check/$corner
 
 fail() {
   echo "view check: FAIL ($1)"
@@ -60,7 +72,7 @@ if [ -d $results/pigfish_arb ]; then
   { for port in $(setting TOP_ASYNC_INPUTS); do printf 'asynchronous\t%s\n' $port; done
     printf 'shift clock\tscan_clk\n'; } > $results/pigfish_arb/exempt.tsv
 fi
-for file in $partition_view $top_view $pll_slow; do
+for file in $partition_view $top_view $pll_lib; do
   [ -s $file ] || fail "$file is missing"
 done
 cp $partition_view $results/input_scheduler/view.lib
@@ -76,10 +88,10 @@ status=0
 for level in $levels; do
   folder=$results/$level
   if [ $level = input_scheduler ]; then
-    libs="$lib_slow $memory_libs"
+    libs="$kit_libs $memory_libs"
   else
     # the top's routed timing goes through the partition's view, as in the view session
-    libs="$lib_slow $pll_slow $partition_view"
+    libs="$kit_libs $pll_lib $partition_view"
   fi
   start=$SECONDS
   model_sdc=$folder/view.sdc
@@ -101,7 +113,7 @@ for level in $levels; do
   echo "$level: $((SECONDS - start)) s"
 done
 
-python3 $here/report.py $results $tolerance $levels
+python3 $here/report.py $results $tolerance ${corner^^} $levels
 [ $? -eq 0 ] && [ $status -eq 0 ]
 status=$?
 if [ $expect = pass ]; then
