@@ -194,7 +194,11 @@ Each level's tree keeps its registers' arrivals within 30 ps of each other at
 every corner. The partition's tree asks the tree builder for 30 ps. The top's
 asks for 15 ps, because the builder keeps about 40 ps of its bound back for
 what routing adds and the top's routed tree spread to 48 ps at a 30 ps bound
-(run T11). Each partition's clock pin is delayed until its registers arrive
+(run T11). On the routed top a scripted stage then moves the leaf buffer of
+the earliest register at FF to the regular threshold, which has the same
+footprint and wiring, as long as the spread at FF shrinks. In run T12 it took
+four leaf buffers of the south bus station and brought the spread from 30.2 to
+26.9 ps. Each partition's clock pin is delayed until its registers arrive
 with the spine's, and flat timing holds every partition's mean arrival within
 30 ps of the spine's.
 

@@ -249,6 +249,16 @@ and the fix.
      - 0
      - 273.94 x 342.36
      - S5 to S7: sign-off of both levels
+   * - T12
+     - pigfish_arb
+     - whole sign-off: OPEN (levels); leaf buffers of the earliest registers to RVT, skew 26.9 ps
+     - +75.3 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - not read
+     - 0
+     - 273.94 x 342.36
+     - T11: the top's clock skew
    * - R1
      - input_scheduler
      - release run, clean checkout of 5d92e5d: OPEN; with the release bars FAIL (mutants)

@@ -24,11 +24,11 @@ pigfish_arb,core_area_um2,93122.3
 pigfish_arb,die_area_um2,93786.8
 pigfish_arb,excepted_endpoints,80
 pigfish_arb,exceptions,12
-pigfish_arb,hold_slack_ns,0.011741
+pigfish_arb,hold_slack_ns,0.010337
 pigfish_arb,max_delays_ns,1.205
 pigfish_arb,period_ns,6.4
-pigfish_arb,power_mw,265.931
-pigfish_arb,setup_slack_ns,0.076012
+pigfish_arb,power_mw,265.928
+pigfish_arb,setup_slack_ns,0.075264
 pigfish_arb,synth_cells,4397
 pigfish_arb,timed_endpoints,11294
 pigfish_arb,wire_length_um,284019

@@ -80,3 +80,47 @@ PLL without changing the bus floorplan. The tree builder then laid that branch o
 station ran early instead of late (port registers 14.2 ps ahead of the mean at FF), so the spread rose to
 31.3 ps and hold fell to +8.3 ps. The placement was not kept, since the length of the station's branch
 alone does not set the spread.
+
+T12: leaf buffers to the regular threshold on the routed top
+------------------------------------------------------------
+
+At FF the spread of 30.2 ps lies between the south bus station's earliest leaves (``clkbuf_leaf_49`` to
+``_53``, their registers 10 to 15 ps ahead of the mean) and the north station's latest. The same leaves are
+the earliest at SS. A leaf buffer in the regular threshold (``BUFx12_ASAP7_75t_R``) has the footprint and
+pins of the low-threshold one and is about 4 ps slower at FF, so swapping it delays its 24 registers without
+moving a wire. The stage ``15_clock_vt`` runs on the routed top after the ECO rounds, times it at FF alone
+with extracted wires, and swaps the leaf of the earliest register as long as the spread shrinks:
+
+.. code-block:: text
+
+   clock vt: 1480 registers, spread 27.2 ps at FF
+   clock vt: clkbuf_leaf_52__01692_ to BUFx12_ASAP7_75t_R, spread 25.7 ps
+   clock vt: clkbuf_leaf_50__01692_ to BUFx12_ASAP7_75t_R, spread 24.6 ps
+   clock vt: clkbuf_leaf_53__01692_ to BUFx12_ASAP7_75t_R, spread 23.8 ps
+   clock vt: clkbuf_leaf_51__01692_ to BUFx12_ASAP7_75t_R, spread 23.5 ps
+   clock vt: stop, clkbuf_leaf_52__01692_ is BUFx12_ASAP7_75t_R
+
+The flow's own spread is about 3 ps below sign-off's, which counts the derates. The whole sign-off of the
+top on this layout (T12) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S7 (T11)
+     - T12
+   * - clock skew, sign-off
+     - 30.2 ps
+     - 26.9 ps
+   * - setup, SS
+     - +76.0 ps
+     - +75.3 ps
+   * - hold, FF
+     - +11.7 ps
+     - +10.3 ps (``shift``; +11.7 ps in ``func``)
+   * - port skew at the core clock
+     - 16.6 ps
+     - 13.5 ps
+
+Hold fell by 1.4 ps in ``shift``, on paths into the delayed registers. The own target of 30 ps is met, and
+the row in ``signoff/pending`` is removed.

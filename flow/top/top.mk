@@ -85,6 +85,9 @@ $(T)/%: export HOLD_REPAIR_ARGS := $(TOP_HOLD_REPAIR_ARGS)
 $(T)/%: export ECO_SETUP_MARGIN := 0
 $(T)/%: export ECO_HOLD_MARGIN := 12
 
+# the leaf buffers of the earliest registers at FF go to the regular threshold, at most this many
+$(T)/%: export CLOCK_VT_MAX_SWAPS := 8
+
 # routing
 $(T)/%: export SIGNAL_LAYERS := M2-M7
 $(T)/%: export CLOCK_LAYERS := M4-M7
@@ -137,32 +140,33 @@ $(eval $(call top_stage,11_groute,$(T)/10_cts.odb,flow/common/global_route.tcl,1
 $(eval $(call top_stage,12_droute,$(T)/11_groute.odb,flow/common/detail_route.tcl $(ROUTED_REPAIR_HOOK),1,FILL_CELLS SETUP_MARGIN HOLD_MARGIN))
 $(eval $(call top_stage,13_eco,$(T)/12_droute.odb,flow/top/eco.tcl,1,ECO_MODE ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS))
 $(eval $(call top_stage,14_eco_shift,$(T)/13_eco.odb,flow/top/eco.tcl,1,ECO_MODE ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS))
-$(eval $(call top_stage,15_final,$(T)/14_eco_shift.odb,flow/common/finish.tcl,1,))
+$(eval $(call top_stage,15_clock_vt,$(T)/14_eco_shift.odb,flow/top/clock_vt.tcl,1,CLOCK_VT_MAX_SWAPS))
+$(eval $(call top_stage,16_final,$(T)/15_clock_vt.odb,flow/common/finish.tcl,1,))
 $(T)/13_eco.odb: export ECO_MODE := func
 $(T)/14_eco_shift.odb: export ECO_MODE := shift
 
 # final files: the finishing stage writes the DEF, netlist, SPEF and abstract; the GDS takes the partitions'
 # own, followed by content like the partition's views, and the PLL is a black box without one
 PARTITION_GDS := $(BUILD)/input_scheduler/final.gds
-$(T)/final.def $(T)/final.v $(T)/final.spef $(T)/views/pigfish_arb.lef: $(T)/15_final.odb
+$(T)/final.def $(T)/final.v $(T)/final.spef $(T)/views/pigfish_arb.lef: $(T)/16_final.odb
 
 $(T)/stamps/partition_gds.sha: FORCE
 	@tclsh flow/common/stamp.tcl $@ $(PARTITION_GDS) flow/common/merge_blocks.py
 
-$(T)/final.gds: $(T)/15_final.odb $(T)/stamps/partition_gds.sha
+$(T)/final.gds: $(T)/16_final.odb $(T)/stamps/partition_gds.sha
 	$(call merge_gds,pigfish_arb,$(T)/final.def,$(T),$@,fake.*|quadrant_pll|input_scheduler,$(PARTITION_GDS),input_scheduler)
 
 # timing views, one corner a session, and the constraints of each mode as written by the timer
 # the core clock starts at the PLL, so the views hang its arcs on an internal pin core_clk; rst_n is bounded
 # inside the block without clock latency and gets no arc
 TOP_ASYNC_INPUTS := rst_n
-$(T)/views/pigfish_arb_%.lib: $(T)/15_final.odb flow/common/views.tcl
-	export IN_DB=$(T)/15_final.odb SPEF=$(T)/final.spef OUT=$(T)/view VIEW=$@ VIEW_CORNER=$* \
+$(T)/views/pigfish_arb_%.lib: $(T)/16_final.odb flow/common/views.tcl
+	export IN_DB=$(T)/16_final.odb SPEF=$(T)/final.spef OUT=$(T)/view VIEW=$@ VIEW_CORNER=$* \
 	  VIEW_INTERNAL_CLOCK="u_pll clk_out core_clk" VIEW_ASYNC_INPUTS="$(TOP_ASYNC_INPUTS)"; \
 	  $(call stage,flow/common/views.tcl,$(T)/logs/view_$*.log)
 
-$(T)/views/pigfish_arb_%.sdc: $(T)/15_final.odb flow/common/write_sdc.tcl
-	export IN_DB=$(T)/15_final.odb SPEF=$(T)/final.spef OUT=$(T)/sdc SDC_MODE=$* SDC_OUT=$@; \
+$(T)/views/pigfish_arb_%.sdc: $(T)/16_final.odb flow/common/write_sdc.tcl
+	export IN_DB=$(T)/16_final.odb SPEF=$(T)/final.spef OUT=$(T)/sdc SDC_MODE=$* SDC_OUT=$@; \
 	  $(call stage,flow/common/write_sdc.tcl,$(T)/logs/sdc_$*.log)
 
 TOP_VIEWS := $(foreach corner,ss tt ff,$(T)/views/pigfish_arb_$(corner).lib) \
@@ -197,7 +201,7 @@ top-cts: $(T)/10_cts.odb
 top-groute: $(T)/11_groute.odb
 top-droute: $(T)/12_droute.odb
 top-eco: $(T)/14_eco_shift.odb
-top-finish: $(T)/15_final.odb $(T)/final.gds top-views
+top-finish: $(T)/16_final.odb $(T)/final.gds top-views
 top-views: $(TOP_VIEWS)
 top-chains: $(T)/reports/scan_chains_all.txt
 
