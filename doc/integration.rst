@@ -9,13 +9,11 @@ must provide around it. The ports and their behaviour are specified in the
 interface document, and the block's floorplan and budgets are derived in the
 specification.
 
-Figures come from the layouts signed off in runs S5 (partition) and S7 (top),
-both built by the flow of commit c956311, and from those sign-off runs unless
-another run is named. The release run R1 of release 1.0 rebuilt both layouts
-unchanged from a clean checkout. The block is not signed off. Its sign-off is
-open on the partition's mutant score alone, and the top's register clock
-spread is 30.2 ps at FF against the project's own target of 30 ps (the README,
-section Release 1.0).
+Figures come from the layouts signed off in runs S5 (partition) and T12 (top)
+and from those sign-off runs unless another run is named. The release run R2
+of release 1.0 rebuilt both layouts unchanged from a clean checkout. The
+block is not signed off. Its sign-off is open on the partition's mutant score
+alone (the README, section Release 1.0).
 
 Clocks
 ------
@@ -63,9 +61,9 @@ The port budgets count from the clock edge at a reference register, which the
 constraints choose as the register nearest the mean clock arrival of the top's
 1,480 core-clock registers. The table gives that arrival and the edge at
 ``core_clk_out``, both from ``u_pll/clk_out``, midway between early and late
-arrival and with the constraints' 5 fF on ``core_clk_out`` (run S7).
+arrival and with the constraints' 5 fF on ``core_clk_out`` (run T12).
 
-.. list-table:: Clock arrival from the PLL output (run S7)
+.. list-table:: Clock arrival from the PLL output (run T12)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -74,19 +72,19 @@ arrival and with the constraints' 5 fF on ``core_clk_out`` (run S7).
      - ``core_clk_out``
      - ``core_clk_out`` after the reference
    * - SS, 0.63 V, 100 C
-     - 404.8 ps
+     - 405.4 ps
      - 442.0 ps
-     - 37.2 ps
+     - 36.6 ps
    * - TT, 0.70 V, 25 C
-     - 302.4 ps
+     - 302.8 ps
      - 329.6 ps
-     - 27.2 ps
+     - 26.8 ps
    * - FF, 0.77 V, 0 C
      - 244.6 ps
      - 266.2 ps
      - 21.6 ps
 
-The top's registers arrive within 26.3 ps of each other at SS and 30.2 ps at FF.
+The top's registers arrive within 26.9 ps of each other at every corner.
 A flat timing session of the same layouts, which counts every partition
 register, puts the mean at 402.4 ps at SS and 234.1 ps at FF, with
 ``core_clk_out`` 33.5 and 25.8 ps after it. There the partitions' own means
@@ -160,7 +158,7 @@ Port budgets
 Each budget is the part of the clock period that the chip may use outside the
 port, counted from the edge at the reference register (Core clock at
 core_clk_out). The maximum bounds the setup side and the minimum the hold side.
-The slack is that of the top's sign-off (run S7), the worst port of the group at
+The slack is that of the top's sign-off (run T12), the worst port of the group at
 SS for setup and at FF for hold.
 
 .. list-table::
@@ -176,43 +174,43 @@ SS for setup and at FF for hold.
      - ``func``
      - 600 ps of 1,205 ps
      - 0
-     - +101.6 and +48.3 ps
+     - +100.9 and +48.3 ps
    * - ``req_ready``, ``req_flush``, ``grant_valid``, ``grant_data``
        (output)
      - ``func``
      - 600 ps
      - 0
-     - +206.0 and +98.7 ps
+     - +206.8 and +98.7 ps
    * - ``bus_in`` (input)
      - ``func``
      - 540 ps
      - 0
-     - +207.1 and +22.3 ps
+     - +215.9 and +20.6 ps
    * - ``bus_out`` (output)
      - ``func``
      - 540 ps
      - 0
-     - +241.4 and +70.8 ps
+     - +242.1 and +70.8 ps
    * - ``scan_in`` (input)
      - ``func``
      - 600 ps
      - 0
-     - +76.0 and +25.1 ps
+     - +75.3 and +25.1 ps
    * - ``scan_out`` (output)
      - ``func``
      - 600 ps
      - 0
-     - +92.1 and +90.6 ps
+     - +92.9 and +90.5 ps
    * - Request, bus and scan inputs
      - ``shift``
      - 3 ns of 10 ns
      - 0
-     - +6,449.9 and +12.0 ps
+     - +6,449.1 and +10.3 ps
    * - Ready, flush, grant, bus and scan outputs
      - ``shift``
      - 3 ns
      - 0
-     - +6,487.1 and +70.8 ps
+     - +6,487.8 and +70.8 ps
 
 ``rst_n`` has no budget (section Resets). ``test_mode`` and ``scan_en`` are
 static in each mode and are held by case analysis. Setup uncertainty is 36 ps
@@ -224,14 +222,14 @@ The scan ports carry the top's 600 ps in ``func`` like the other ports. Inside
 the block the partitions' scan pins carry 840 ps, which is these 600 ps and
 240 ps of wire to the north partitions, and their request and grant pins carry
 700 ps. The specification derives these in section Timing budgets. Flat timing
-of the layouts of runs S5 and S7 uses up to 792.9 ps of the 840 ps at a scan pin
-and 673.1 ps of the 700 ps at a request pin, at SS. The chip sees only the
+of the layouts of release 1.0 (run R2) uses up to 793.0 ps of the 840 ps at a
+scan pin and 673.2 ps of the 700 ps at a request pin, at SS. The chip sees only the
 top's budgets.
 
 Pins
 ----
 
-The pin map below is read from the routed top of run S7. Every signal pin is
+The pin map below is read from the routed top of run T12. Every signal pin is
 0.2 um deep at the die edge.
 
 .. pin map, generated
@@ -440,7 +438,7 @@ outside its edges, are the ``VDD_PLL`` bumps. The chip's bump map must use the
 block's grid and give these two sites to ``VDD_PLL``, connected to a supply at
 core voltage. ``VDD_PLL`` is not connected to VDD inside the block.
 
-.. list-table:: Bump sites over the block (run S7, north at the top)
+.. list-table:: Bump sites over the block (run T12, north at the top)
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -505,12 +503,11 @@ The 42 sites are 20 VDD, 20 VSS and 2 ``VDD_PLL``. Each VDD or VSS pad lands on
 three M9 straps of its net, and each ``VDD_PLL`` pad on six. The sign-off IR
 analysis feeds each rail at points every 1.5 um along the M9 straps under its
 pads, 600 points each for VDD and VSS and 120 for ``VDD_PLL``. These points are
-written from the grid stage's bump map, and the clean checkout of commit
-6d8df9f found the sign-off configuration equal to it (the run record of S5 to
-S7, section Clean checkout).
+written from the grid stage's bump map, and the release run R2 found the
+sign-off configuration equal to it.
 
 The PLL draws 3 mW from ``VDD_PLL``, about 4.3 mA at 0.7 V. The whole block
-draws 265.9 mW at TT on the bench workload (run S7). That figure counts each
+draws 265.9 mW at TT on the bench workload (run T12). That figure counts each
 partition with the 31.96 mW of its own run (S5), of which 28.67 mW is memory
 power, and the PLL with its 3 mW, so it is an estimate (section Estimates).
 
@@ -525,7 +522,7 @@ included.
    :widths: 16 34 30 20
 
    * - Rail
-     - Top (run S7)
+     - Top (run T12)
      - Partition (run S5)
      - Sum, limit 2%
    * - VDD
@@ -579,7 +576,7 @@ The chip's bumps above M9 land on the block's M9 supply pins.
 The router is set to M2 to M7 for the top's signals and M4 to M7 for its clock
 tree, and to M2 to M5 and M3 to M5 in the partitions. The partitions' abstract
 obstructs M1 to M5. Routed signal wire of the top lies on M2 to M7 only, most
-of it on M3, M5 and M7 (run S7).
+of it on M3, M5 and M7 (run T12).
 
 ``u_pll`` (cell ``quadrant_pll``, 30 x 24 um) is placed at the block's centre
 with its lower-left corner at (121.968, 159.168) um and its centre at
@@ -614,11 +611,11 @@ Test mode and scan chains
 The 36 chains run from ``scan_in[n]`` to ``scan_out[n]``. Every chain is
 non-inverting from port to port, although every stage inverts. Shift time is
 set by the longest chain, 566 flops, which is 5.66 us per load at 100 MHz. In
-``shift`` the registers are clocked 569.5 ps (SS) and 324.6 ps (FF) after the
+``shift`` the registers are clocked 570.1 ps (SS) and 324.8 ps (FF) after the
 edge at ``scan_clk``, and ``core_clk_out`` follows them as in ``func`` (run
-S7).
+T12).
 
-.. list-table:: Scan chains (chain reports of the layouts of runs S5 and S7)
+.. list-table:: Scan chains (chain reports of the layouts of runs S5 and T12)
    :header-rows: 1
    :widths: 32 38 30
 
@@ -645,7 +642,7 @@ asynchronous reset, are listed in the specification (section Test modes and
 scan).
 
 Shift was checked through every chain of the routed top by the project's own
-scan check (the run record of S5 to S7, section Clean checkout). The block
+scan check (run R2). The block
 defines no capture mode. A capture cycle with ``test_mode`` 1 and ``scan_en`` 0
 is neither constrained nor checked.
 
@@ -714,11 +711,10 @@ the PLL to ``build/handoff/quadrant_pll/``.
      - The commit the views were built from and the checksum of every file
 
 The project's view check compares each level's SS view with the routed
-level's own timing under the same constraints, port by port. In run R1 the
-largest difference was 0.58 ps in the partition and 1.26 ps at the top, against
-a tolerance of 2 ps. The check was extended to the FF views after release 1.0
-and gave 0.34 ps and 0.71 ps on the same layouts. The TT views and the clock
-insertion delay are not compared.
+level's own timing under the same constraints, port by port. In run R2 the
+largest difference was 0.58 ps in the partition and 1.26 ps at the top at SS,
+and 0.34 ps and 0.71 ps at FF, against a tolerance of 2 ps. The TT views and
+the clock insertion delay are not compared.
 
 Simulation of the netlists also needs the kit's memory models and the
 project's model of ``fakeregfile_32x46`` in ``models/``, because the kit's
@@ -736,7 +732,7 @@ register-file model has the wrong ports. ``make handoff`` does not copy them.
    * - Control pins
      - 100 ps setup and 40 ps hold to the rising edge of ``ref_clk`` at every
        corner. The block meets them with 6.02 ns of setup slack at SS and
-       12.0 ps of hold slack at FF (run S7).
+       12.0 ps of hold slack at FF (run T12).
    * - ``lock``
      - Asynchronous, with no timing arc. It reaches a two-flop synchroniser
        in the ``ref_clk`` domain through a wire bounded to 1.205 ns.
@@ -773,7 +769,7 @@ rests on them is an estimate:
   partition's constraints give the memories twice the usual derate (0.90 early
   and 1.10 late) for this reason.
 - Memory power, 28.67 mW of each partition's 31.96 mW (run S5), and with it
-  the block's 265.9 mW (run S7).
+  the block's 265.9 mW (run T12).
 - Every static IR drop in Power and bumps, because the partition's VSS drop
   peaks at a register file and the top's drops peak inside the partitions,
   whose current is mostly memory current.

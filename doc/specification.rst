@@ -1224,14 +1224,14 @@ all (estimate: typical-only memory views).
    * - Matcher, VDD
      - 0.67%
      - 1.6%
-     - R1
+     - R2
    * - Partition, VDD and VSS
      - 0.12% and 0.17%
      - 0.4%
      - S5
 
-The release run R1 rebuilt the layouts of runs S5 and S7 unchanged and gave
-the same drops.
+The release run R2 rebuilt the layouts of runs S5 and T12, whose drops equal
+those of S7, and gave the same drops.
 Every drop in this table is an estimate, because the current drawn near and
 under the memories comes from their typical-only views.
 
@@ -1304,8 +1304,8 @@ edge. In ``func`` they carry the top's 600 ps port budget and up to 340 um of
 buffered wire to the partitions at the north end. At about 0.7 ps per um that
 wire takes 240 ps, so the partition sees 840 ps outside its scan pins. The
 inside of a scan path is a single flop and its wire, which fits the 329 ps
-left with room to spare. Flat timing of the release run R1 measured up to
-792.9 ps outside, at ``u_sched_4/scan_in[0]``.
+left with room to spare. Flat timing of the release run R2 measured up to
+793.0 ps outside, at ``u_sched_4/scan_in[0]``.
 
 .. list-table:: Partition port budgets
    :header-rows: 1

@@ -249,6 +249,26 @@ and the fix.
      - 0
      - 273.94 x 342.36
      - S5 to S7: sign-off of both levels
+   * - R1
+     - input_scheduler
+     - release run, clean checkout of 5d92e5d: OPEN; with the release bars FAIL (mutants)
+     - +15.8 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - not read
+     - 0
+     - 101.95 x 78.57
+     - R1: first release run
+   * - R1
+     - pigfish_arb
+     - release run, clean checkout of 5d92e5d: OPEN; with the release bars FAIL (levels)
+     - +76.0 (sign-off)
+     - 0
+     - +11.7 (sign-off)
+     - not read
+     - 0
+     - 273.94 x 342.36
+     - R1: first release run
    * - T12
      - pigfish_arb
      - whole sign-off: OPEN (levels); leaf buffers of the earliest registers to RVT, skew 26.9 ps
@@ -259,23 +279,23 @@ and the fix.
      - 0
      - 273.94 x 342.36
      - T11: the top's clock skew
-   * - R1
+   * - R2
      - input_scheduler
-     - release run, clean checkout of 5d92e5d: OPEN; with the release bars FAIL (mutants)
+     - release run of 1.0, clean checkout of 5216188: OPEN; with the release bars FAIL (mutants)
      - +15.8 (sign-off)
      - 0
      - +10.3 (sign-off)
      - not read
      - 0
      - 101.95 x 78.57
-     - R1: release run of 1.0
-   * - R1
+     - R2: release run of 1.0
+   * - R2
      - pigfish_arb
-     - release run, clean checkout of 5d92e5d: OPEN; with the release bars FAIL (levels)
-     - +76.0 (sign-off)
+     - release run of 1.0, clean checkout of 5216188: OPEN; with the release bars FAIL (levels)
+     - +75.3 (sign-off)
      - 0
-     - +11.7 (sign-off)
+     - +10.3 (sign-off)
      - not read
      - 0
      - 273.94 x 342.36
-     - R1: release run of 1.0
+     - R2: release run of 1.0

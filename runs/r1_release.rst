@@ -1,5 +1,8 @@
-R1: release run of 1.0
-======================
+R1: first release run
+=====================
+
+R1 was the first release run. The clock ECO of run T12 followed it and met the top's skew target, so the
+release run R2 of the next commit replaced it as the run of release 1.0.
 
 R1 is ``make signoff`` in a clean checkout of commit 5d92e5d, followed by ``make release`` (the sign-off
 command with ``--release``) at both levels on the layouts it built. The build took 3 minutes to GDS and the

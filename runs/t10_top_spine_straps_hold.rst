@@ -1,5 +1,5 @@
 T10: spine straps beside the PLL, hold margin, and the partition of run P5
-=========================================================================
+==========================================================================
 
 Run S4 left the top with two misses of its own, both described in the record of T9. Static IR failed on VSS
 (2.21% against 1.6%) in the first row beside the PLL's south-east corner, and hold in ``shift`` at FF came
