@@ -45,7 +45,7 @@ $(BUILD)/input_scheduler/views/input_scheduler_%.sdc: $(BUILD)/input_scheduler/1
 # The kit has one set of extraction rules, so each level has one extraction, which serves every corner.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_PARTITION := $(foreach f,final.gds final.v final.spef views/input_scheduler.lef \
-  $(foreach c,ss tt ff,views/input_scheduler_$(c).lib) $(foreach m,func shift,views/input_scheduler_$(m).sdc),$(BUILD)/input_scheduler/$(f))
+  $(foreach c,ss tt ff,views/input_scheduler_$(c).lib) $(foreach m,func shift capture,views/input_scheduler_$(m).sdc),$(BUILD)/input_scheduler/$(f))
 PLL_MODEL := models/quadrant_pll_pkg.sv models/quadrant_pll_model.sv
 .PHONY: handoff
 handoff: input_scheduler-finish input_scheduler-views $(HANDOFF_PARTITION)
@@ -84,10 +84,14 @@ signoff:
 	check random-starts bash tests/random_starts/run.sh; \
 	check scan-shift-input_scheduler bash tests/scan_shift/run.sh $(BUILD)/input_scheduler/final.def input_scheduler; \
 	check scan-shift-pigfish_arb bash tests/scan_shift/run.sh $(BUILD)/pigfish_arb $(BUILD)/input_scheduler; \
+	check scan-capture bash tests/scan_shift/run.sh --capture $(BUILD)/pigfish_arb $(BUILD)/input_scheduler; \
+	check scan-capture-damaged bash tests/scan_shift/run.sh --capture --self-test $(BUILD)/pigfish_arb $(BUILD)/input_scheduler; \
 	check flat-timing bash tests/flat_timing/run.sh; \
 	check view-check bash tests/view_check/run.sh; \
+	check view-check-tt bash tests/view_check/run.sh --corner tt; \
 	check view-check-ff bash tests/view_check/run.sh --corner ff; \
 	check view-check-damaged bash tests/view_check/run.sh --self-test; \
+	check view-check-damaged-tt bash tests/view_check/run.sh --self-test --corner tt; \
 	check pll-keep-out $(MAKE) top-check-routed; \
 	check pll-keep-out-damaged $(MAKE) top-check-routed-bad; \
 	check targets python3 tests/targets/check.py; \

@@ -9,7 +9,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # clocks
-if {$mode eq "shift"} {
+if {$mode in {shift capture}} {
   create_clock -name scan_clk -period 10000 [get_ports clk]
   set clock scan_clk
 } else {
@@ -29,6 +29,10 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
   # shift mode holds the test controls high
   set_case_analysis 1 [get_ports {test_mode scan_en}]
+} elseif {$mode eq "capture"} {
+  # capture loads the functional inputs, with each clock gate on its own enable
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # derates
@@ -60,8 +64,8 @@ set outside [at_mean_arrival $clock]
 # allows that much outside on the hold side
 set hold_outside -50
 
-if {$mode eq "shift"} {
-  # shift: 3 ns at the block port and 400 ps for the top's wires and buffers
+if {$mode in {shift capture}} {
+  # shift and capture: 3 ns at the block port and 400 ps for the top's wires and buffers
   set_input_delay {*}$outside -max 3400 [concat $request_inputs $spine_inputs $test_inputs]
   set_input_delay {*}$outside -min $hold_outside [concat $request_inputs $spine_inputs $test_inputs]
   set_output_delay {*}$outside -max 3400 [concat $port_outputs $spine_outputs $test_outputs]

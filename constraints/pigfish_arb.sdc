@@ -28,14 +28,19 @@ if {$mode eq "func"} {
     # clock mux selects scan_clk, every scan flop shifts
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports scan_en]
+} elseif {$mode eq "capture"} {
+    # clock mux selects scan_clk, every scan flop loads its functional input, clock gates run on their enables
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
 } else {
     # the layout flow keeps the functional clock and leaves scan_en free, so that the slew and load of its
     # buffer tree are seen and repaired; a constant net is not
     set_case_analysis 0 [get_ports test_mode]
 }
 
-# core clock, from the PLL in func and flow and from the test pin in shift
-if {$mode ne "shift"} {
+# core clock, from the PLL in func and flow and from the test pin in shift and capture
+set test_clock [expr {$mode in {shift capture}}]
+if {!$test_clock} {
     # the PLL output is the root of the core tree; the black box has no arc from ref_clk
     create_clock -name core_clk -period $core_period [get_pins u_pll/clk_out]
     set core_clock core_clk
@@ -63,7 +68,7 @@ set_timing_derate -late 1.05
 # port budgets against the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $core_clock]
-if {$mode ne "shift"} {
+if {!$test_clock} {
     set_input_delay {*}$outside -max 600 [concat $request_inputs $scan_inputs]
     set_input_delay {*}$outside -min 0 [concat $request_inputs $scan_inputs]
     set_output_delay {*}$outside -max 600 [concat $port_outputs $scan_outputs]
@@ -73,12 +78,13 @@ if {$mode ne "shift"} {
     set_output_delay {*}$outside -max 540 $bus_outputs
     set_output_delay {*}$outside -min 0 $bus_outputs
 } else {
-    set shift_inputs [concat $request_inputs $bus_inputs $scan_inputs]
-    set shift_outputs [concat $port_outputs $bus_outputs $scan_outputs]
-    set_input_delay {*}$outside -max 3000 $shift_inputs
-    set_input_delay {*}$outside -min 0 $shift_inputs
-    set_output_delay {*}$outside -max 3000 $shift_outputs
-    set_output_delay {*}$outside -min 0 $shift_outputs
+    # shift and capture: 3 ns outside at 100 MHz
+    set test_inputs [concat $request_inputs $bus_inputs $scan_inputs]
+    set test_outputs [concat $port_outputs $bus_outputs $scan_outputs]
+    set_input_delay {*}$outside -max 3000 $test_inputs
+    set_input_delay {*}$outside -min 0 $test_inputs
+    set_output_delay {*}$outside -max 3000 $test_outputs
+    set_output_delay {*}$outside -min 0 $test_outputs
 }
 
 # scan enable in the layout flow

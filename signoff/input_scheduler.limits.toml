@@ -20,10 +20,10 @@ modes = ["func"]
 period_ns = 1.205
 uncertainty_ns = [0.008, 0.036]
 
-# scan shift from the test pin, PLL bypassed
+# scan shift and capture from the test pin, PLL bypassed
 [[timing.clock]]
 name = "scan_clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.036]
 

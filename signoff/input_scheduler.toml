@@ -32,6 +32,10 @@ sdc = ["constraints/input_scheduler.sdc"]
 name = "shift"
 sdc = ["constraints/input_scheduler.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/input_scheduler.sdc"]
+
 # port budgets of the partition, derived from the top's in the specification
 
 # request and grant pins: 600 ps at the block port and 100 ps of top-level buffer and wire
@@ -69,10 +73,10 @@ output_ns = [0.0, 0.54]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# every pin during scan shift: 3 ns at the block port and 400 ps in the top
+# every pin during scan shift and capture: 3 ns at the block port and 400 ps in the top
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.4]
 output_ns = [0.0, 3.4]
 driver = "BUFx4_ASAP7_75t_R"

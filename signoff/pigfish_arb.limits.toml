@@ -20,17 +20,17 @@ modes = ["func"]
 period_ns = 1.205
 uncertainty_ns = [0.008, 0.036]
 
-# 156.25 MHz PLL reference, asynchronous to core_clk
+# 156.25 MHz PLL reference, asynchronous to core_clk, running in every mode
 [[timing.clock]]
 name = "ref_clk"
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 period_ns = 6.4
 uncertainty_ns = [0.008, 0.036]
 
-# scan shift from the test pin, PLL bypassed
+# scan shift and capture from the test pin, PLL bypassed
 [[timing.clock]]
 name = "scan_clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.036]
 
@@ -69,10 +69,10 @@ output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# every port during scan shift at 100 MHz
+# every port during scan shift and capture at 100 MHz
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"

@@ -38,6 +38,10 @@ sdc = ["constraints/pigfish_arb.sdc"]
 name = "shift"
 sdc = ["constraints/pigfish_arb.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/pigfish_arb.sdc"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -47,8 +51,8 @@ reason = "scan flops are swapped in and stitched by location after synthesis"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
-reason = "asynchronous assertion, released through one synchroniser per clock"
+modes = ["func", "capture"]
+reason = "asynchronous assertion, released through one synchroniser per clock; test mode bypasses neither synchroniser"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -170,7 +170,7 @@ $(T)/views/pigfish_arb_%.sdc: $(T)/16_final.odb flow/common/write_sdc.tcl
 	  $(call stage,flow/common/write_sdc.tcl,$(T)/logs/sdc_$*.log)
 
 TOP_VIEWS := $(foreach corner,ss tt ff,$(T)/views/pigfish_arb_$(corner).lib) \
-  $(foreach mode,func shift,$(T)/views/pigfish_arb_$(mode).sdc)
+  $(foreach mode,func shift capture,$(T)/views/pigfish_arb_$(mode).sdc)
 
 # lengths of all 36 chains at the top's ports
 $(T)/reports/scan_chains_all.txt: $(T)/8_stitch.odb flow/top/chain_report.tcl
