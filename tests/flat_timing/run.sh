@@ -39,7 +39,7 @@ fail() {
 }
 
 # one session for each mode and corner; the self-test runs one, with a budget cut, in a folder of its own
-runs="func_slow func_fast shift_slow shift_fast"
+runs="func_slow func_fast shift_slow shift_fast capture_slow capture_fast"
 results=$out
 if [ $expect = fail ]; then
   runs="func_slow"

@@ -1,4 +1,5 @@
-# usage: chains.py --top TOP --clock PORT --header CHAINS.svh [--cut CHAIN CUT.v] NETLIST.v [NETLIST.v ...]
+# usage: chains.py --top TOP --clock PORT --header CHAINS.svh [--cut CHAIN CUT.v]
+#                  [--locations LOCATIONS.svh --locate PATTERN ...] NETLIST.v [NETLIST.v ...]
 import argparse
 import re
 import sys
@@ -113,8 +114,10 @@ def next_stages(module, modules, net, ends):
 
 
 def walk(module, modules, net, ends, cache):
-    """Flops from net to one of the end ports, as paths of instance names, with the parity and the port."""
+    """Flops from net to one of the end ports, as paths of instance names, with the parity at each flop's scan
+    input, the parity at the end and the port."""
     flops = []
+    input_parities = []
     seen = set()
     inversions = 0
     start = net
@@ -126,21 +129,24 @@ def walk(module, modules, net, ends, cache):
         kind, name, pin, extra = found[0]
         inversions += extra
         if kind == "port":
-            return flops, inversions % 2, name
+            return flops, input_parities, inversions % 2, name
         cell, pins = module.instances[name]
         if kind == "flop":
             stage = [(name,)]
+            stage_parities = [inversions % 2]
             inversions += 1
             net = pins["QN"]
         else:
-            inner, parity, exit_port = through(modules[cell], modules, pin, cache)
+            inner, inner_parities, parity, exit_port = through(modules[cell], modules, pin, cache)
             stage = [(name,) + path for path in inner]
+            stage_parities = [(inversions + parity_in) % 2 for parity_in in inner_parities]
             inversions += parity
             net = pins[exit_port]
         if seen.intersection(stage):
             raise ChainError(f"{module.name}: loop at {'/'.join(stage[0])}")
         seen.update(stage)
         flops.extend(stage)
+        input_parities.extend(stage_parities)
 
 
 def through(module, modules, port, cache):
@@ -162,17 +168,61 @@ def scan_flops(module, modules, prefix=()):
 def trace(top, modules):
     cache = {}
     chains = []
+    input_parities = []
     chain = 0
     while f"scan_in[{chain}]" in top.loads:
         output = f"scan_out[{chain}]"
         try:
-            flops, parity, _ = walk(top, modules, f"scan_in[{chain}]", {output}, cache)
+            flops, chain_parities, parity, _ = walk(top, modules, f"scan_in[{chain}]", {output}, cache)
         except ChainError as error:
             sys.exit(f"chain {chain}: {error}")
         blocks = sorted({path[0] for path in flops if len(path) > 1})
         chains.append((flops, parity, blocks))
+        input_parities.append(chain_parities)
         chain += 1
-    return chains
+    return chains, input_parities
+
+
+def register_name(path):
+    """u_sched_0/g_port[0].u_intake.word[3] for the flop u_sched_0/\\g_port[0].u_intake.word[3]$_DFF_P_"""
+    parts = [part.lstrip("\\") for part in path]
+    parts[-1] = re.sub(r"\$_\w+_$", "", parts[-1])
+    return "/".join(parts)
+
+
+def write_locations(path, chains, input_parities, patterns):
+    """Chain, position from scan_in (0 is the first flop) and parity at the scan input of every flop whose
+    register name matches one of the patterns. False if a pattern matches none."""
+    located = []
+    for chain, (flops, _, _) in enumerate(chains):
+        for position, flop in enumerate(flops):
+            name = register_name(flop)
+            if any(re.fullmatch(pattern, name) for pattern in patterns):
+                located.append((name, chain, position, input_parities[chain][position]))
+    found = True
+    for pattern in patterns:
+        count = sum(1 for name, _, _, _ in located if re.fullmatch(pattern, name))
+        print(f"located {pattern}: {count} flops")
+        if count == 0:
+            print(f"FAIL: no flop on a chain matches {pattern}")
+            found = False
+    names = [name for name, _, _, _ in located]
+    if len(set(names)) != len(names):
+        print("FAIL: two located flops have the same register name")
+        found = False
+
+    def table(kind, name, values):
+        rows = [", ".join(values[start:start + 8]) for start in range(0, len(values), 8)]
+        body = ",\n    ".join(rows)
+        return f"localparam {kind} {name} [LOCATED] = '{{\n    {body}\n}};\n"
+
+    with open(path, "w") as out:
+        out.write(f"localparam int LOCATED = {len(located)};\n")
+        out.write(table("string", "LOCATED_NAME", [f'"{name}"' for name, _, _, _ in located]))
+        out.write(table("int", "LOCATED_CHAIN", [str(chain) for _, chain, _, _ in located]))
+        out.write(table("int", "LOCATED_POSITION", [str(position) for _, _, position, _ in located]))
+        out.write(table("bit", "LOCATED_PARITY", [str(parity) for _, _, _, parity in located]))
+    return found
 
 
 def cut(modules, top, path):
@@ -205,14 +255,18 @@ def main():
     parser.add_argument("--clock", required=True)
     parser.add_argument("--header", required=True)
     parser.add_argument("--cut", nargs=2, metavar=("CHAIN", "CUT.v"))
+    parser.add_argument("--locate", action="append", default=[], metavar="PATTERN")
+    parser.add_argument("--locations", metavar="LOCATIONS.svh")
     parser.add_argument("netlists", nargs="+")
     options = parser.parse_args()
+    if bool(options.locate) != bool(options.locations):
+        parser.error("--locate and --locations go together")
 
     modules = read_netlists(options.netlists)
     if options.top not in modules:
         sys.exit(f"no module {options.top} in {' '.join(options.netlists)}")
     top = modules[options.top]
-    chains = trace(top, modules)
+    chains, input_parities = trace(top, modules)
     if not chains:
         sys.exit("no scan_in ports")
 
@@ -247,6 +301,10 @@ def main():
         out.write(f"localparam int LENGTH [CHAINS] = '{{{', '.join(map(str, lengths))}}};\n")
         out.write(f"localparam bit INVERTED [CHAINS] = '{{{', '.join(str(parity) for _, parity, _ in chains)}}};\n")
         out.write(f"localparam int MAX_LENGTH = {max(lengths)};\n")
+
+    # flops chosen by register name
+    if options.locations and not write_locations(options.locations, chains, input_parities, options.locate):
+        failed = True
 
     # open one chain at its middle flop
     if options.cut:

@@ -1,13 +1,18 @@
 #!/bin/bash
 # usage: tests/scan_shift/run.sh [--self-test] NETLIST.v|LAYOUT.def BLOCK
 #        tests/scan_shift/run.sh [--self-test] TOP.v|TOP_FOLDER PARTITION.v|PARTITION_FOLDER
+#        tests/scan_shift/run.sh --capture [--self-test] TOP.v|TOP_FOLDER PARTITION.v|PARTITION_FOLDER
 set -u
 expect=pass
-if [ "${1:-}" = --self-test ]; then
-  expect=fail
+mode=shift
+while [ "${1:-}" = --self-test ] || [ "${1:-}" = --capture ]; do
+  case $1 in
+    --self-test) expect=fail ;;
+    --capture) mode=capture ;;
+  esac
   shift
-fi
-[ $# -eq 2 ] || { echo "usage: $0 [--self-test] NETLIST.v|LAYOUT.def BLOCK, or TOP.v|FOLDER PARTITION.v|FOLDER"; exit 1; }
+done
+[ $# -eq 2 ] || { echo "usage: $0 [--capture] [--self-test] NETLIST.v|LAYOUT.def BLOCK, or TOP.v|FOLDER PARTITION.v|FOLDER"; exit 1; }
 
 # a folder stands for its final netlist
 netlist_of() {
@@ -27,7 +32,10 @@ if [[ $2 == */* || $2 == *.v ]]; then
   top_netlist=$(netlist_of "$1")
   partition_netlist=$(netlist_of "$2")
   for file in "$top_netlist" "$partition_netlist"; do
-    [[ $file == *.v && -f $file ]] || { echo "scan shift: no netlist $file"; exit 1; }
+    if ! [[ $file == *.v && -f $file ]]; then
+      [ $mode = shift ] && echo "scan shift: no netlist $file" || echo "scan capture: FAIL (no netlist $file)"
+      exit 1
+    fi
   done
   # chain 2 of u_sched_5
   cut_chain=22
@@ -35,6 +43,7 @@ else
   level=block
   top=$2
   [ $top = pigfish_arb ] && { echo "scan shift: the top needs the partition netlist as well, see the usage"; exit 1; }
+  [ $mode = capture ] && { echo "scan capture: FAIL (the capture cycle runs on the top only, see the usage)"; exit 1; }
   clock=clk
   netlist=$(realpath "$1")
   [ -f "$netlist" ] || { echo "scan shift: no file $1"; exit 1; }
@@ -43,7 +52,7 @@ fi
 
 cd "$(dirname "$0")/../.."
 here=tests/scan_shift
-out=build/scan_shift/$top
+out=build/scan_$mode/$top
 [ $expect = fail ] && out=$out-self-test
 platform=$FLOW_HOME/platforms/asap7
 start=$(date +%s)
@@ -61,16 +70,36 @@ else
   netlists=$netlist
 fi
 
-# chains from the netlists; the self-test simulates a copy with one chain cut
+# registers that the capture cycle sets or compares
+located=(
+  'u_sched_[0-7]/g_port\[[01]\]\.u_intake\.word\[[0-9]+\]'
+  'u_sched_[0-7]/g_port\[[01]\]\.u_intake\.(request_ready|offset_valid)'
+  'u_sched_[0-7]/g_port\[[01]\]\.u_intake\.offset_(class|value)\[[0-9]+\]'
+  'u_sched_[0-7]/g_port\[[01]\]\.u_offsets\.g_class\[[0-7]\]\.entry\[[0-9]+\]'
+  'u_sched_[0-7]/u_timer\.phase\[[0-9]+\]'
+  'u_sched_[0-7]/u_reset\.(stage_n|copy_n\[[0-9]+\])'
+  'u_reset_control\.(partition|unit)_stage_n\[[0-9]\]'
+  'u_bus_station_(south|north)\.bus_out\[[0-9]+\]'
+)
+
+# chains from the netlists; the shift self-test simulates a copy with one chain cut
 simulated=$netlists
+bench=scan_shift_tb
 trace=(python3 $here/chains.py --top $top --clock $clock --header $out/chains.svh)
-if [ $expect = fail ]; then
+if [ $mode = capture ]; then
+  bench=scan_capture_tb
+  trace+=(--locations $out/locations.svh)
+  for pattern in "${located[@]}"; do
+    trace+=(--locate "$pattern")
+  done
+elif [ $expect = fail ]; then
   simulated=$out/cut.v
   trace+=(--cut $cut_chain $simulated)
 fi
 "${trace[@]}" $netlists | tee $out/chains.txt
-[ ${PIPESTATUS[0]} -eq 0 ] || { echo "scan shift: FAIL (chain trace)"; exit 1; }
-if [ $expect = fail ] && [ $level = top ] && ! grep -q "^cut: chain $cut_chain opened at u_sched_[0-7]/" $out/chains.txt; then
+[ ${PIPESTATUS[0]} -eq 0 ] || { echo "scan $mode: FAIL (chain trace)"; exit 1; }
+if [ $mode = shift ] && [ $expect = fail ] && [ $level = top ] &&
+   ! grep -q "^cut: chain $cut_chain opened at u_sched_[0-7]/" $out/chains.txt; then
   echo "scan shift self-test: FAIL (the cut lies in no partition copy)"
   exit 1
 fi
@@ -92,12 +121,45 @@ done
   echo $platform/verilog/fakeram7_256x32.v
   echo models/fakeregfile_32x46.v
   [ $level = top ] && echo $here/quadrant_pll_stub.v
-  echo $here/scan_shift_tb.sv
+  echo $here/$bench.sv
 } > $out/files.f
 
+# the capture self-test leaves scan_en high at the capture edge
+plusargs=()
+[ $mode = capture ] && [ $expect = fail ] && plusargs=(+hold_scan_en)
+
 simulation_start=$(date +%s)
-bash tools/simulate.sh $out/files.f scan_shift_tb -nospecify --seed 1 > $out/sim.log 2>&1
+bash tools/simulate.sh $out/files.f $bench -nospecify --seed 1 "${plusargs[@]}" > $out/sim.log 2>&1
 status=$?
+
+# capture verdict
+if [ $mode = capture ]; then
+  grep -E "^(group|mismatch) |^SCAN CAPTURE" $out/sim.log
+  grep -m 10 -E "^(ERROR|Error)|error:" $out/sim.log
+  end=$(date +%s)
+  echo "scan capture: simulator exit $status, simulation $(( end - simulation_start )) s, all $(( end - start )) s, log $out/sim.log"
+  groups=7
+  compared=$(grep -cE "^group .*: [1-9][0-9]* bits compared, [0-9]+ mismatches$" $out/sim.log)
+  verdict=$(sed -n 's/^SCAN CAPTURE \(PASS\|FAIL\): //p' $out/sim.log)
+  if [ $expect = pass ]; then
+    if [ $status -eq 0 ] && grep -q "^SCAN CAPTURE PASS" $out/sim.log && [ "$compared" -eq $groups ]; then
+      echo "scan capture: PASS ($verdict in $groups groups)"
+      exit 0
+    fi
+    echo "scan capture: FAIL (${verdict:-no verdict, simulator exit $status}, $compared of $groups groups compared)"
+    exit 1
+  fi
+
+  # the self-test passes only if the bench ran to its end, compared every group and found mismatches
+  if [ $status -eq 0 ] && [ "$compared" -eq $groups ] &&
+     grep -qE "^SCAN CAPTURE FAIL: [1-9][0-9]* of [0-9]+ bits mismatch$" $out/sim.log; then
+    echo "scan capture self-test: PASS (scan_en held high at the capture edge, $verdict)"
+    exit 0
+  fi
+  echo "scan capture self-test: FAIL (${verdict:-no verdict, simulator exit $status}, $compared of $groups groups compared)"
+  exit 1
+fi
+
 grep -E "^chain [0-9]+: length|^SCAN SHIFT" $out/sim.log
 grep -m 10 -E "^(ERROR|Error)|error:" $out/sim.log
 end=$(date +%s)

@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: tests/view_check/run.sh [--self-test] [--corner ss|ff]
+# usage: tests/view_check/run.sh [--self-test] [--corner ss|tt|ff]
 set -u
 cd "$(dirname "$0")/../.."
 here=tests/view_check
@@ -7,7 +7,7 @@ tolerance=2.0
 expect=pass
 corner=ss
 usage() {
-  echo "usage: $0 [--self-test] [--corner ss|ff]"
+  echo "usage: $0 [--self-test] [--corner ss|tt|ff]"
   exit 2
 }
 while [ $# -gt 0 ]; do
@@ -25,6 +25,7 @@ setting() {
 }
 case $corner in
   ss) kit_libs=$(setting LIB_SLOW) ;;
+  tt) kit_libs=$(setting LIB_TYPICAL) ;;
   ff) kit_libs=$(setting LIB_FAST) ;;
   *) usage ;;
 esac
