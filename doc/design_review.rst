@@ -4,7 +4,9 @@ pigfish-arb design review
 The plan of pigfish-arb was reviewed against the requirements before design
 work. The findings DR-1 to DR-9 below were confirmed and fixed. A second review
 of the plan added the cases R2-1 to R2-5, which were fixed in the same way.
-Test-mode entry and exit, which neither review examined, have the last row.
+Test-mode entry and exit, which neither review examined, have row TM. The
+changes after release 1.0, scan capture (release 1.1) and the buffer limit per
+port of ECO 1 (release 1.2), were reviewed the same way, cases E1-1 to E1-5.
 Testbench runs are named by their plusargs. Every testbench run compares each
 ``req_ready``, ``req_flush`` and grant with the reference model in its cycle.
 
@@ -204,6 +206,56 @@ Testbench runs are named by their plusargs. Every testbench run compares each
        never recovers starts no reset, ``rst_n`` alone resets it, then
        ``test_mode`` falls while ``rst_n`` is low and the block relocks at
        85/16 and grants again).
+   * - E1-1
+     - Ready uses two compares, use at 256 and a look-ahead at use 255 with a
+       cell accepted. With only the first changed, a limit of 1 and a use of
+       0, a cell accepted in cycle 15 leaves ``req_ready`` high in cycle 0 of
+       the next slot, and a second cell takes the use to 2 against the limit.
+     - medium
+     - Both compares change, to use at or above the limit and use at the
+       limit less one with a cell accepted.
+     - ECO 1 bench: limit 1, a cell accepted in cycle 15, then a request in
+       cycle 0 of the next slot, and an assertion that the use never exceeds
+       the limit in force. Not written yet (release 1.2).
+   * - E1-2
+     - Written as the use plus this cycle's acceptance against the limit, the
+       check puts a 9-bit increment and compare behind ``req_valid``, the
+       partition's worst functional path, and misses setup by an estimated 40
+       to 120 ps.
+     - medium
+     - Both compares are formed from registers only, so the request pins meet
+       one AND-OR before the ready register, as in release 1.0.
+     - ECO 1 run record: slack of the ``req_valid`` to ``request_ready`` path
+       at SS before and after the ECO. Not run yet (release 1.2).
+   * - E1-3
+     - The plan held the clock gates open in ``capture``. The gates' test
+       input is ``scan_en & test_mode``, so in ``capture`` a gated flop (class
+       offset entry 5 of port 0 while class 2 is written) keeps its shifted
+       value, not the value that the plan expected.
+     - medium
+     - In ``capture`` each gate runs on its own enable, and a gated flop loads
+       only when its gate is enabled (specification, section Test modes and
+       scan).
+     - Capture cycle of the own scan check on the routed top, with one gate
+       enabled and one closed and each flop's unloaded value compared, and
+       its self-test with ``scan_en`` left high at the capture edge.
+   * - E1-4
+     - An ECO script on the routed database that skips the scan swap and
+       stitch leaves the new limit flops as plain flops off every chain, an
+       unknown source in ``capture``.
+     - low
+     - The ECO uses scan flops, stitched into a chain near the request intake
+       and not at a chain end.
+     - Scan shift check of the ECO'd top through all 36 chains, with the chain
+       table updated. Not run yet (release 1.2).
+   * - E1-5
+     - The limit word's must-be-zero list named bits 49:23 only, so a limit
+       word with bit 63 set would write the limit, while release 1.0 discards
+       every configuration word with any of bits 63:50 set.
+     - low
+     - Bits 63:23 must be 0 in a limit word.
+     - ECO 1 bench: a limit word with bit 63 set is discarded. Not written yet
+       (release 1.2).
 
 Points recomputed and found to hold in the review:
 
@@ -224,3 +276,21 @@ Points recomputed and found to hold in the review:
 The partition area, the die outline, the pin pitches and the room for the bus
 were later derived again from the synthesized size (the specification, section
 Floorplan).
+
+Points recomputed and found to hold in the review of the changes after
+release 1.0:
+
+- hold in ``capture`` equals hold in ``func``, because the tree after the
+  bypass mux is shared and ``test_mode`` only switches the mux and masks the
+  reset request
+- the port budgets in ``capture``, 3 ns of 10 ns at the top and 3.4 ns at the
+  partition
+- no ``ref_clk`` flop reaches a scan flop in ``capture``
+- the scheduling reset follows ``rst_n`` only in test mode
+- a limit word is never taken as an offset or settings word
+- a word in the first cycle after a reset is accepted against the reset limit
+  of 256
+- a limit below the current use voids nothing
+- about 18 flops and 120 to 150 gates per partition for the limit
+- chain balance stays within 10% with all 18 flops on one chain
+- the partition's pins and the top stay unchanged by ECO 1

@@ -464,6 +464,61 @@ Test modes and scan
      - 1
      - Core clock from ``scan_clk`` at 100 MHz, PLL bypassed, clock gates
        forced on, every chain shifts
+   * - ``capture``
+     - 1
+     - 0
+     - Core clock from ``scan_clk`` at 100 MHz, PLL bypassed, each clock gate
+       on its own enable, every scan flop loads its functional input
+
+A scan pattern is loaded in ``shift``, captured by one ``scan_clk`` edge in
+``capture`` and unloaded in ``shift``. In both test modes the bypass mux
+selects ``scan_clk``, the scheduling reset follows ``rst_n`` only and ``lock``
+is ignored. ``ref_clk`` runs at 156.25 MHz in every mode, and its domain stays
+off the chains.
+
+The clock gates' test input is ``scan_en & test_mode``, which is low in
+``capture``. Each gate then runs on its own enable, as in ``func``, so a gated
+flop loads its functional input only when the loaded state enables its gate,
+and keeps its shifted value otherwise. For example, with port 0's
+``offset_valid`` loaded high, ``offset_class`` at 2 and the slot timer in cycle
+15, class offset entry 2 of port 0 loads the offset value while entry 5 keeps
+its shifted value. This keeps the gates' enable logic under test.
+
+Capture is timed at SS and FF at both levels and flat across them, with the
+port budgets of ``shift`` (section Timing budgets). Hold in ``capture`` is the
+same problem as in ``func``, because the tree after the bypass mux is shared
+and ``test_mode`` only switches the mux and masks the reset request. The
+partition has no timing exception in any mode. The top's exceptions hold in
+``capture`` for the same reasons as in ``func`` and ``shift``:
+
+.. list-table:: Timing exceptions of the top
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Paths
+     - Modes
+     - Reason
+   * - From ``rst_n``: maximum delay of one core period without clock
+       latency, no hold check
+     - all
+     - ``rst_n`` asserts asynchronously and is released through one
+       synchroniser per clock, in test modes too, so its recovery and
+       removal paths are bounded instead of timed to a clock.
+   * - From ``u_pll/lock``: maximum delay of one core period, no hold check
+     - all
+     - ``lock`` is asynchronous and reaches only its two-flop synchroniser in
+       the ``ref_clk`` domain, which runs in every mode.
+   * - Between the core clock (``core_clk``, or ``scan_clk`` in ``shift`` and
+       ``capture``) and ``ref_clk``: maximum delay of one core period, no
+       hold check
+     - all
+     - The core side freezes the settings word before its toggle crosses, and
+       the reference side samples it only after a two-flop synchroniser.
+   * - From ``scan_en``: eight cycles for setup, no hold check
+     - layout flow only
+     - ``scan_en`` is held constant by case analysis in every signed-off
+       mode. The flow leaves it free so that its buffer tree is repaired for
+       slew and load.
 
 Every core-domain flop of the scheduling logic and of the bus stations is on a
 scan chain. Each partition has four chains of 565 and 566 flops. The spine has
@@ -901,9 +956,6 @@ Some internal choices are left free, because no port shows them:
 - ``pll_settings`` has no defined value while ``pll_settings_valid`` is low,
   and the spine reads it only with that bit set.
 
-Five of the partition's 30 drawn mutants change only such free choices, so the
-partition's mutant score stays at 25 of 30.
-
 Sizes and margins
 -----------------
 
@@ -1288,7 +1340,7 @@ registers. The same clock leaves on ``core_clk_out``.
    * - ``bus_in``, ``bus_out``
      - 540 ps
      - 1,205 - 36 - 540 = 629 ps, edge to station
-   * - Scan ports in ``shift``
+   * - Every port in ``shift`` and ``capture``
      - 3 ns
      - 10 - 3 = 7 ns
 
@@ -1306,6 +1358,11 @@ wire takes 240 ps, so the partition sees 840 ps outside its scan pins. The
 inside of a scan path is a single flop and its wire, which fits the 329 ps
 left with room to spare. Flat timing of the release run R2 measured up to
 793.0 ps outside, at ``u_sched_4/scan_in[0]``.
+
+In ``shift`` and ``capture`` every block port has 3 ns outside. The partition
+adds 400 ps for the top's wires and buffers to it on every pin, the 240 ps of
+the scan wire with room for the port and hold buffers, so it sees 3.4 ns
+outside each pin in both test modes.
 
 .. list-table:: Partition port budgets
    :header-rows: 1
@@ -1326,7 +1383,7 @@ left with room to spare. Flat timing of the release run R2 measured up to
        ``pll_settings``
      - 540 ps
      - 1,205 - 36 - 540 = 629 ps
-   * - Every pin in ``shift``
+   * - Every pin in ``shift`` and ``capture``
      - 3.4 ns
      - 10 - 3.4 = 6.6 ns
 
