@@ -7,13 +7,13 @@ input_scheduler,cell_area_um2,1981.16
 input_scheduler,core_area_um2,7658.12
 input_scheduler,die_area_um2,8010.37
 input_scheduler,excepted_endpoints,0
-input_scheduler,exceptions,2
+input_scheduler,exceptions,4
 input_scheduler,hold_slack_ns,0.010344
 input_scheduler,period_ns,1.205
 input_scheduler,power_mw,31.9573
 input_scheduler,setup_slack_ns,0.015844
 input_scheduler,synth_cells,11315
-input_scheduler,timed_endpoints,10264
+input_scheduler,timed_endpoints,15396
 input_scheduler,wire_length_um,97527.5
 pigfish_arb,bench_cycles,12111
 pigfish_arb,bench_grants_per_slot,16
@@ -22,13 +22,13 @@ pigfish_arb,bench_workload_start_ns,7279.5
 pigfish_arb,cell_area_um2,1171.02
 pigfish_arb,core_area_um2,93122.3
 pigfish_arb,die_area_um2,93786.8
-pigfish_arb,excepted_endpoints,80
-pigfish_arb,exceptions,12
+pigfish_arb,excepted_endpoints,120
+pigfish_arb,exceptions,14
 pigfish_arb,hold_slack_ns,0.010337
 pigfish_arb,max_delays_ns,1.205
 pigfish_arb,period_ns,6.4
 pigfish_arb,power_mw,265.928
 pigfish_arb,setup_slack_ns,0.075264
 pigfish_arb,synth_cells,4397
-pigfish_arb,timed_endpoints,11294
+pigfish_arb,timed_endpoints,16941
 pigfish_arb,wire_length_um,284019
