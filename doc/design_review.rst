@@ -238,7 +238,7 @@ Testbench runs are named by their plusargs. Every testbench run compares each
        scan).
      - Capture cycle of the own scan check on the routed top, with one gate
        enabled and one closed and each flop's unloaded value compared, and
-       its self-test with ``scan_en`` left high at the capture edge.
+       its self-test with ``scan_en`` left high at the capture edge (run R4).
    * - E1-4
      - An ECO script on the routed database that skips the scan swap and
        stitch leaves the new limit flops as plain flops off every chain, an

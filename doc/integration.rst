@@ -10,10 +10,10 @@ interface document, and the block's floorplan and budgets are derived in the
 specification.
 
 Figures come from the layouts signed off in runs S5 (partition) and T12 (top)
-and from those sign-off runs unless another run is named. The release run R2
-of release 1.0 rebuilt both layouts unchanged from a clean checkout. The
-block is not signed off. Its sign-off is open on the partition's mutant score
-alone (the README, section Release 1.0).
+and from those sign-off runs unless another run is named. The release runs R2
+of release 1.0 and R4 of release 1.1 rebuilt both layouts unchanged from a
+clean checkout. The block is not signed off. Its sign-off is open on the
+partition's mutant score alone (the README, section Release 1.1).
 
 Clocks
 ------
@@ -37,10 +37,11 @@ Clocks
        The line-card and crossbar interface registers outside the block are
        clocked from it. Its frequency follows the PLL settings, from
        312.5 MHz to 830.078 MHz, and it is undefined while the PLL relocks.
-       In ``shift`` mode it carries ``scan_clk``.
+       In ``shift`` and ``capture`` it carries ``scan_clk``.
    * - ``scan_clk``
      - in
-     - 100 MHz test clock from a test pin, used in ``shift`` mode only.
+     - 100 MHz test clock from a test pin, used in ``shift`` and ``capture``
+       only.
 
 The block generates ``core_clk`` (1.205 ns, 830.078 MHz after reset) in
 ``u_pll`` from ``ref_clk`` with N = 85 and M = 16. No clock other than
@@ -55,7 +56,7 @@ Core clock at core_clk_out
 is a leaf of the core clock tree, balanced like a register, so the edge at the
 pin follows the block's registers by the buffer and the pin wire. The
 constraints declare it as a generated clock of ratio 1 from ``u_pll/clk_out``
-in ``func`` and from the ``scan_clk`` port in ``shift``.
+in ``func`` and from the ``scan_clk`` port in ``shift`` and ``capture``.
 
 The port budgets count from the clock edge at a reference register, which the
 constraints choose as the register nearest the mean clock arrival of the top's
@@ -202,18 +203,20 @@ SS for setup and at FF for hold.
      - 0
      - +92.9 and +90.5 ps
    * - Request, bus and scan inputs
-     - ``shift``
+     - ``shift``, ``capture``
      - 3 ns of 10 ns
      - 0
      - +6,449.1 and +10.3 ps
    * - Ready, flush, grant, bus and scan outputs
-     - ``shift``
+     - ``shift``, ``capture``
      - 3 ns
      - 0
      - +6,487.8 and +70.8 ps
 
-``rst_n`` has no budget (section Resets). ``test_mode`` and ``scan_en`` are
-static in each mode and are held by case analysis. Setup uncertainty is 36 ps
+The two test modes have the same port paths and budgets, and run R4 found the
+same output setup and the same hold in both. ``rst_n`` has no budget (section
+Resets). ``test_mode`` and ``scan_en`` are static in each mode and are held by
+case analysis. Setup uncertainty is 36 ps
 and hold uncertainty 8 ps, with a 5% derate (0.95 early, 1.05 late) at every
 corner. The budgets assume a ``BUFx4`` (R) driver at every input and 5 fF on
 every output.
@@ -607,13 +610,28 @@ Test mode and scan chains
      - Core clock from ``scan_clk`` at 100 MHz, PLL bypassed, clock gates
        forced open, every chain shifts. The scheduling reset follows ``rst_n``
        only and ``lock`` is ignored.
+   * - ``capture``
+     - 1
+     - 0
+     - Core clock from ``scan_clk`` at 100 MHz, PLL bypassed, each clock gate
+       on its own enable, every scan flop loads its functional input. The
+       scheduling reset follows ``rst_n`` only and ``lock`` is ignored.
 
 The 36 chains run from ``scan_in[n]`` to ``scan_out[n]``. Every chain is
 non-inverting from port to port, although every stage inverts. Shift time is
 set by the longest chain, 566 flops, which is 5.66 us per load at 100 MHz. In
-``shift`` the registers are clocked 570.1 ps (SS) and 324.8 ps (FF) after the
-edge at ``scan_clk``, and ``core_clk_out`` follows them as in ``func`` (run
-T12).
+``shift`` and ``capture`` the registers are clocked 570.1 ps (SS) and
+324.8 ps (FF) after the edge at ``scan_clk``, and ``core_clk_out`` follows them
+as in ``func`` (run T12).
+
+A pattern is loaded in ``shift``, captured by one ``scan_clk`` edge with
+``scan_en`` low, and unloaded in ``shift``. In ``capture`` the clock gates'
+test input (``scan_en & test_mode``) is low, so a gated register loads its
+functional input only where the loaded state enables its gate, and keeps its
+shifted value elsewhere. A test generator must therefore model the gates as
+they are, not as held open. ``ref_clk`` must run in every mode, and its domain
+is off the chains. The block's ``capture`` constraints hold the same 3 ns
+port budgets as ``shift``.
 
 .. list-table:: Scan chains (chain reports of the layouts of runs S5 and T12)
    :header-rows: 1
@@ -642,9 +660,12 @@ asynchronous reset, are listed in the specification (section Test modes and
 scan).
 
 Shift was checked through every chain of the routed top by the project's own
-scan check (run R2). The block
-defines no capture mode. A capture cycle with ``test_mode`` 1 and ``scan_en`` 0
-is neither constrained nor checked.
+scan check, and a capture cycle by the same simulation (run R4): the chains
+are loaded, the request and bus inputs set, one ``scan_clk`` edge given with
+``scan_en`` low, and the unloaded request words, bus stations, class offset
+entries (one gate enabled by the loaded state, the others closed) and reset
+stages compared with the values that the RTL gives, 3,779 bits in all.
+``capture`` is timed at SS, TT and FF at both levels and flat across them.
 
 Views handed over
 -----------------
@@ -682,8 +703,9 @@ the PLL to ``build/handoff/quadrant_pll/``.
        (``create_clock -period 1205 [get_pins <instance>/core_clk]``). The
        arc from ``core_clk`` to ``core_clk_out`` gives the forwarded edge.
        ``rst_n`` has no arc (section Resets), and ``scan_clk`` reaches no
-       register with ``test_mode`` at 0, so ``shift`` timing at the chip
-       needs the netlist, parasitics and ``shift`` constraints.
+       register with ``test_mode`` at 0, so ``shift`` and ``capture`` timing
+       at the chip needs the netlist, parasitics and the constraints of those
+       modes.
    * - Netlist
      - ``<level>.v``
      - The routed gate-level netlist. The top's holds the partitions and
@@ -696,7 +718,7 @@ the PLL to ``build/handoff/quadrant_pll/``.
        each partition as an instance, so flat analysis reads the partition's
        extraction once for each of the eight.
    * - Constraints (SDC)
-     - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``, ``<level>_capture.sdc``
      - The constraints of each mode as the timer holds them on the final
        layout, with the reference register of the port budgets named
    * - PLL
@@ -710,11 +732,11 @@ the PLL to ``build/handoff/quadrant_pll/``.
      - ``manifest.txt``
      - The commit the views were built from and the checksum of every file
 
-The project's view check compares each level's SS view with the routed
-level's own timing under the same constraints, port by port. In run R2 the
-largest difference was 0.58 ps in the partition and 1.26 ps at the top at SS,
-and 0.34 ps and 0.71 ps at FF, against a tolerance of 2 ps. The TT views and
-the clock insertion delay are not compared.
+The project's view check compares each level's view at SS, TT and FF with the
+routed level's own timing under the same constraints, port by port. In run R4
+the largest difference was 0.58 ps in the partition and 1.26 ps at the top at
+SS, 0.57 ps and 0.81 ps at TT, and 0.34 ps and 0.71 ps at FF, against a
+tolerance of 2 ps. The clock insertion delay itself is not compared.
 
 Simulation of the netlists also needs the kit's memory models and the
 project's model of ``fakeregfile_32x46`` in ``models/``, because the kit's

@@ -299,3 +299,33 @@ and the fix.
      - 0
      - 273.94 x 342.36
      - R2: release run of 1.0
+   * - R3
+     - both
+     - release run attempt of 1.1, clean checkout of 2a8d181: FAIL (record, the figures of two modes)
+     - +15.8 and +75.3 (sign-off)
+     - 0
+     - +10.3 and +10.3 (sign-off)
+     - not read
+     - 0
+     - as R2
+     - R3: first release run of 1.1, stopped on the record check
+   * - R4
+     - input_scheduler
+     - release run of 1.1, clean checkout of 84cf88a: OPEN; with the release bars FAIL (mutants)
+     - +15.8 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - not read
+     - 0
+     - 101.95 x 78.57
+     - R4: release run of 1.1
+   * - R4
+     - pigfish_arb
+     - release run of 1.1, clean checkout of 84cf88a: OPEN; with the release bars FAIL (levels)
+     - +75.3 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - not read
+     - 0
+     - 273.94 x 342.36
+     - R4: release run of 1.1
