@@ -35,6 +35,7 @@ all: input_scheduler-place
 
 include flow/partition/partition.mk
 -include flow/top/top.mk
+include flow/eco/buffer_limit.mk
 
 # constraints of each mode as the timer holds them on the final partition
 $(BUILD)/input_scheduler/views/input_scheduler_%.sdc: $(BUILD)/input_scheduler/10_final.odb flow/common/write_sdc.tcl
@@ -47,12 +48,15 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_PARTITION := $(foreach f,final.gds final.v final.spef views/input_scheduler.lef \
   $(foreach c,ss tt ff,views/input_scheduler_$(c).lib) $(foreach m,func shift capture,views/input_scheduler_$(m).sdc),$(BUILD)/input_scheduler/$(f))
 PLL_MODEL := models/quadrant_pll_pkg.sv models/quadrant_pll_model.sv
+# make handoff HANDOFF_ECO=eco1 hands over the design after ECO 1 instead of the released one
+HANDOFF_ECO :=
 .PHONY: handoff
 handoff: input_scheduler-finish input_scheduler-views $(HANDOFF_PARTITION)
 	$(MAKE) top-finish
+	$(if $(HANDOFF_ECO),$(MAKE) $(HANDOFF_ECO)-views)
 	rm -rf $(HANDOFF)
 	for level in input_scheduler pigfish_arb; do \
-	  folder=$(BUILD)/$$level; mkdir -p $(HANDOFF)/$$level; \
+	  folder=$(BUILD)/$(if $(HANDOFF_ECO),$(HANDOFF_ECO)/)$$level; mkdir -p $(HANDOFF)/$$level; \
 	  cp $$folder/final.gds $(HANDOFF)/$$level/$$level.gds; \
 	  cp $$folder/final.v $(HANDOFF)/$$level/$$level.v; \
 	  cp $$folder/final.spef $(HANDOFF)/$$level/$$level.spef; \

@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: tests/flat_timing/run.sh [--self-test] [--top-def LAYOUT.def]
+# usage: tests/flat_timing/run.sh [--self-test] [--top-def LAYOUT.def] [--partition DIR] [--top DIR] [--out DIR]
 set -u
 cd "$(dirname "$0")/../.."
 here=tests/flat_timing
@@ -7,11 +7,16 @@ out=build/flat_timing
 expect=pass
 bad_case=""
 top_def=""
+partition_folder=build/input_scheduler
+top_folder=build/pigfish_arb
 while [ $# -gt 0 ]; do
   case $1 in
     --self-test) expect=fail; bad_case=tests/cases/flat_timing_budget_cut.tcl ;;
     --top-def) top_def=$2; shift ;;
-    *) echo "usage: $0 [--self-test] [--top-def LAYOUT.def]"; exit 2 ;;
+    --partition) partition_folder=$2; shift ;;
+    --top) top_folder=$2; shift ;;
+    --out) out=$2; shift ;;
+    *) echo "usage: $0 [--self-test] [--top-def LAYOUT.def] [--partition DIR] [--top DIR] [--out DIR]"; exit 2 ;;
   esac
   shift
 done
@@ -30,8 +35,6 @@ pll_views=$(setting PLL_VIEWS)
 pll_lef=$(printf '%s\n' $pll_views | grep '\.lef$')
 pll_slow=$(printf '%s\n' $pll_views | grep '_ss\.lib$')
 pll_fast=$(printf '%s\n' $pll_views | grep '_ff\.lib$')
-partition_folder=build/$PARTITION
-top_folder=build/$TOP
 
 fail() {
   echo "flat timing: FAIL ($1)"

@@ -669,8 +669,13 @@ def main():
                         help="the routed top; before it is finished, its latest routed stage")
     parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off command's runs")
     parser.add_argument("--flat", default="build/flat_timing", help="folder of the flat timing runs")
+    parser.add_argument("--chains", default=f"build/{TOP}/reports/scan_chains_all.txt",
+                        help="lengths of all chains at the top's ports")
+    parser.add_argument("--partition-config", default=PARTITION, help="name of the partition's sign-off run")
+    parser.add_argument("--top-config", default=TOP, help="name of the top's sign-off run")
+    parser.add_argument("--out", default="build/targets", help="folder of the report")
     arguments = parser.parse_args()
-    for key in ("partition_def", "top_def", "signoff", "flat"):
+    for key in ("partition_def", "top_def", "signoff", "flat", "chains", "out"):
         if getattr(arguments, key) == parser.get_default(key):
             continue
         given = os.path.abspath(getattr(arguments, key))
@@ -685,12 +690,13 @@ def main():
     inputs = {
         "partition_def": Path(arguments.partition_def),
         "top_def": Path(arguments.top_def),
-        "reports": {"partition": signoff / PARTITION / "report.json", "top": signoff / TOP / "report.json"},
+        "reports": {"partition": signoff / arguments.partition_config / "report.json",
+                    "top": signoff / arguments.top_config / "report.json"},
         "flat": Path(arguments.flat),
-        "ir": signoff / TOP / "ir",
-        "top_config": f"signoff/{TOP}.toml",
+        "ir": signoff / arguments.top_config / "ir",
+        "top_config": f"signoff/{arguments.top_config}.toml",
         "limits": f"signoff/{TOP}.limits.toml",
-        "chains": Path(f"build/{TOP}/reports/scan_chains_all.txt"),
+        "chains": Path(arguments.chains),
     }
     if arguments.self_test:
         return self_test(inputs, lef)
@@ -698,10 +704,10 @@ def main():
     failed = [entry for entry in checks.results if not entry[1]]
     closing = f"{len(checks.results) - len(failed)} passed, {len(failed)} failed"
     print(closing)
-    Path("build/targets").mkdir(parents=True, exist_ok=True)
+    Path(arguments.out).mkdir(parents=True, exist_ok=True)
     lines = [f"layouts: {inputs['partition_def']}, {inputs['top_def']}"]
     lines += [Checks.line(*entry) for entry in checks.results] + [closing]
-    Path("build/targets/report.txt").write_text("\n".join(lines) + "\n")
+    Path(arguments.out, "report.txt").write_text("\n".join(lines) + "\n")
     return 1 if failed else 0
 
 

@@ -1,19 +1,25 @@
 #!/bin/bash
-# usage: tests/view_check/run.sh [--self-test] [--corner ss|tt|ff]
+# usage: tests/view_check/run.sh [--self-test] [--corner ss|tt|ff] [--partition DIR] [--top DIR] [--out DIR]
 set -u
 cd "$(dirname "$0")/../.."
 here=tests/view_check
 tolerance=2.0
 expect=pass
 corner=ss
+partition_folder=build/input_scheduler
+top_folder=build/pigfish_arb
+out_root=build/view_check
 usage() {
-  echo "usage: $0 [--self-test] [--corner ss|tt|ff]"
+  echo "usage: $0 [--self-test] [--corner ss|tt|ff] [--partition DIR] [--top DIR] [--out DIR]"
   exit 2
 }
 while [ $# -gt 0 ]; do
   case $1 in
     --self-test) expect=fail ;;
     --corner) [ $# -ge 2 ] || usage; corner=$2; shift ;;
+    --partition) [ $# -ge 2 ] || usage; partition_folder=$2; shift ;;
+    --top) [ $# -ge 2 ] || usage; top_folder=$2; shift ;;
+    --out) [ $# -ge 2 ] || usage; out_root=$2; shift ;;
     *) usage ;;
   esac
   shift
@@ -31,9 +37,9 @@ case $corner in
 esac
 memory_libs=$(setting MACRO_LIBS)
 pll_lib=$(printf '%s\n' $(setting PLL_VIEWS) | grep "_$corner\.lib$")
-partition_view=build/input_scheduler/views/input_scheduler_$corner.lib
-top_view=build/pigfish_arb/views/pigfish_arb_$corner.lib
-out=build/view_check/$corner
+partition_view=$partition_folder/views/input_scheduler_$corner.lib
+top_view=$top_folder/views/pigfish_arb_$corner.lib
+out=$out_root/$corner
 
 fail() {
   echo "view check: FAIL ($1)"
@@ -58,11 +64,13 @@ physical='^\s*(FILLER|DECAP|TAPCELL)\w* \S+ \(\);$'
 for level in $levels; do
   folder=$results/$level
   mkdir -p $folder
-  for file in build/$level/final.v build/$level/final.spef constraints/$level.sdc; do
+  built=$partition_folder
+  [ $level = pigfish_arb ] && built=$top_folder
+  for file in $built/final.v $built/final.spef constraints/$level.sdc; do
     [ -s $file ] || fail "$file is missing"
   done
-  grep -v -E "$physical" build/$level/final.v > $folder/routed.v
-  cp build/$level/final.spef $folder/routed.spef
+  grep -v -E "$physical" $built/final.v > $folder/routed.v
+  cp $built/final.spef $folder/routed.spef
   grep -v '^set_driving_cell' constraints/$level.sdc > $folder/view.sdc
 done
 
