@@ -265,7 +265,7 @@ per slot, of any type, whether it is used or discarded.
    * - 5:2
      - Destination output
      - Bit 2 is the target, 0 for a class offset and 1 for the PLL settings.
-       Bits 5:3 must be 0.
+       Bits 5:3 must be 0, except in the buffer limit word of ECO 1.
    * - 8:6
      - Deadline class
      - Class index for a class offset, 0 for the PLL settings
@@ -284,6 +284,34 @@ configuration word is an offset in slots for target 0. For target 1 its bits
 11:0 are the PLL control word, N in bits 6:0 (``req_data`` bits 15:9) and M in
 bits 11:7 (bits 20:16), and bits 13:12 must be 0.
 
+ECO 1 adds a third configuration word, the buffer limit word. It is a type 3
+word with bit 3 set and bit 2 clear, and it writes the buffer limit of the port
+that accepts it (section Ready and flush) from its value in bits 22:9.
+
+.. list-table:: Buffer limit word (ECO 1)
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Field
+   * - 1:0
+     - Type, 3
+   * - 3:2
+     - 2 (bit 3 set, bit 2 clear)
+   * - 5:4
+     - Must be 0
+   * - 8:6
+     - Class index, must be 0
+   * - 22:9
+     - Buffer limit, 1 to 256
+   * - 63:23
+     - Must be 0
+
+A configuration word with bits 3 and 2 both set is discarded. The class offset
+and PLL settings words keep bit 3 at 0, so every word other than a buffer limit
+word has the meaning that it had before ECO 1. Releases without ECO 1 discard
+the buffer limit word.
+
 A word is discarded when it is accepted but has no effect. These words are
 discarded:
 
@@ -295,6 +323,7 @@ discarded:
   ``NUM_CLASSES``
 - a PLL control word outside the accepted settings of the specification (M at
   least 1, N at least 2M, 16N at most 85M)
+- a buffer limit word with a limit of 0 or above 256 (ECO 1)
 
 ``NUM_CLASSES`` is 8, so every 3-bit class index is in range and the class
 checks discard no word.
@@ -340,11 +369,23 @@ accepts a cell request that is not discarded, falls by one in the cycle in which
 that cell's grant leaves, and is 0 after every scheduling reset. It is at most
 256.
 
+The buffer limit of port p, limit(p), is 256 after every scheduling reset. A
+buffer limit word accepted by port p in slot s sets it from cycle 3 of slot
+s + 1 on (ECO 1). Up to cycle 2 of slot s + 1, ``req_ready[p]`` follows the
+limit before the word, so a cell request accepted in cycle 0, 1 or 2 of slot
+s + 1 is counted against the old limit. The limit cannot be read back. Without ECO 1
+it is always 256.
+
 ``req_ready[p]`` is high in cycle t exactly when these three hold:
 
 - the scheduling logic is out of reset (``req_flush[p]`` is low)
 - port p has accepted no word earlier in the slot of cycle t
-- in_use(p) is below 256, counting the acceptances and grants before cycle t
+- in_use(p) is below limit(p), counting the acceptances and grants before cycle
+  t and the limit in force in cycle t
+
+An acceptance therefore never takes the use above the limit in force. A new
+limit below the current use voids nothing. ``req_ready[p]`` stays low until
+grants bring the use below the limit.
 
 ``req_ready`` and ``req_flush`` are registered outputs.
 
@@ -371,7 +412,8 @@ specification gives the match of every visit from these weights.
 Configuration
 -------------
 
-Configuration words write two kinds of register. Neither can be read back.
+Configuration words write three kinds of register, the buffer limit from ECO 1
+on. None can be read back.
 
 .. list-table::
    :header-rows: 1
@@ -392,6 +434,12 @@ Configuration words write two kinds of register. Neither can be read back.
      - 12 bits
      - {M, N} = {16, 85}, the word 0x855, by ``rst_n`` only
      - After the settings sequence
+   * - Buffer limit of port p (ECO 1)
+     - Type 3, bits 3:2 at 2, accepted by port p
+     - 9 bits, 1 to 256
+     - 256, by the scheduling reset
+     - In ``req_ready[p]`` from cycle 3 of slot s + 1 for a word accepted in
+       slot s
 
 A class offset accepted in slot s is written at the end of cycle 15 of slot
 s + 1. A head deadline is computed when its cell becomes the head of its class
@@ -518,9 +566,29 @@ follows.
        ``req_flush``
    * - A request in the first cycle after a reset
      - Accepted, because ``req_ready`` is high in cycle 0 of slot 0
-   * - A grant and a request in one cycle at a buffer use of 256
+   * - A grant and a request in one cycle at a buffer use equal to the limit
      - The grant frees an entry for the next cycle. ``req_ready`` rises in the
        next cycle if the port has accepted no word earlier in that slot.
+   * - A cell request accepted in cycle 15 at a buffer use of limit(p) - 1
+     - The use reaches the limit, so ``req_ready[p]`` is low in cycle 0 of the
+       next slot. This holds for every limit from 1 to 256.
+   * - A buffer limit word on one port and any word on the other port of the
+       partition in the same slot (ECO 1)
+     - Each port has its own limit. The limit word changes only the
+       ``req_ready`` of its own port, and the other port's word has the
+       outcome that it has alone, also when it is a buffer limit word.
+   * - Buffer limit words in consecutive slots on one port (ECO 1)
+     - Each sets the limit from cycle 3 of the slot after its own, so each
+       governs for one slot from cycle 3, and the later one stays.
+   * - A buffer limit below the port's buffer use (ECO 1)
+     - Nothing is voided. ``req_ready`` stays low until grants bring the use
+       below the new limit.
+   * - A buffer limit word in the first cycle after a reset (ECO 1)
+     - Accepted against the reset limit of 256, because ``req_ready`` is high
+       in cycle 0 of slot 0. The new limit governs from cycle 3 of slot 1.
+   * - A buffer limit word and a reset (ECO 1)
+     - The scheduling reset sets the limit to 256, whatever limit words were
+       accepted before ``req_flush`` rose.
 
 Partition pin timing
 --------------------

@@ -96,7 +96,8 @@ Partition units
      - Function
    * - Request intake, per port
      - Registers the request word, applies the discard rules, drives
-       ``req_ready`` and ``req_flush``.
+       ``req_ready`` and ``req_flush``, and from ECO 1 keeps the port's buffer
+       limit.
    * - Buffer manager, per port
      - Allocates buffer entries, first from a watermark counter and then from
        the free list. Holds the per-entry aged flags and runs the descriptor
@@ -955,6 +956,36 @@ Some internal choices are left free, because no port shows them:
   loaded.
 - ``pll_settings`` has no defined value while ``pll_settings_valid`` is low,
   and the spine reads it only with that bit set.
+
+ECO 1: buffer limit per port
+----------------------------
+
+Line cards come with buffer pools of different sizes, so ECO 1 lets each port
+take a configurable share of its 256 buffer entries. The interface document
+defines the buffer limit word, the cycle from which a limit governs
+``req_ready`` and the outcome of every collision. ECO 1 is made on the routed
+partition of release 1.1, and its pins and outline stay, so the top keeps its
+netlist, placement and wiring.
+
+The request intake keeps the limit as the headroom limit(p) - in_use(p), a
+10-bit signed register beside the use counter, reset to 256. Ready compares the
+headroom with constants chosen by the cell counted and the grant of the
+current cycle, so both of the compares of release 1.0 change: the use at or
+above the limit, and the use at the limit less one with a cell accepted at the
+pins. Both come from registers only, and the request pins still meet one
+AND-OR before the ready register. A step of one in either direction is written
+out as logic, so that synthesis shares no adder between it and the limit write.
+
+A limit word accepted in slot s is decoded from the word register in cycle 0 of
+slot s + 1 into a flag, when its value also goes to the offset value register
+(bits 20:9 of every slot's word). In cycle 1 the headroom is written as the
+value less the use. A cell counted in cycle 1 is taken off in cycle 2 by a
+second flag, so the new limit governs ``req_ready`` from cycle 3. Each port
+adds 12 flops (headroom, the limit flag and the step flag), 24 per partition.
+They are scan flops on their own leaf buffer, a copy of the one that clocks the
+port's request register, and join chain 2 of the partition right after the
+port 0 request register, which makes that chain 589 flops. The longest of the
+36 chains is then 7.4% over their mean of 548.5.
 
 Sizes and margins
 -----------------
