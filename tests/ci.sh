@@ -1,5 +1,5 @@
 #!/bin/bash
-# checks run on every landing: sources, bench and mutants at both levels, the partition
+# checks run on every landing: sources, bench and mutants at both levels, the bench of ECO 1, the partition
 # through placement with its floorplan check, equivalence of that netlist, and early sign-off
 set -u
 cd "$(dirname "$0")/.."
@@ -43,6 +43,10 @@ step_fails() {
 # sources and bench
 step function-partition signoff run signoff/input_scheduler.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-input_scheduler
 step function-top signoff run signoff/pigfish_arb.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-pigfish_arb
+
+# the patched copy of ECO 1 and its bench
+step eco1-source make eco1-src
+step function-partition-eco1 signoff run signoff/input_scheduler_eco1.toml --only lock,design,bench,coverage --out build/ci/signoff-input_scheduler_eco1
 
 # partition through global placement, then its floorplan and scan targets
 step place-partition make input_scheduler-place
