@@ -166,6 +166,8 @@ $(ET)/reports/scan_chains_all.txt: $(EP)/13_final.odb $(T)/reports/scan_chains.t
 # the ECO on the released layouts, then the sign-off command on both ECO configurations and the project's own
 # checks on the patched design; like make signoff, a failed check is counted and the rest still run
 ECO_LOG := $(E)/signoff-all
+# make eco1-signoff ECO_SIGNOFF_ARGS=--record writes the ECO's figures to runs/signoff.csv
+ECO_SIGNOFF_ARGS :=
 .PHONY: eco1-signoff
 eco1-signoff:
 	$(MAKE) eco1-partition eco1-top
@@ -173,8 +175,8 @@ eco1-signoff:
 	failed=""; \
 	check() { name=$$1; shift; echo "== $$name"; if "$$@" > $(ECO_LOG)/$$name.log 2>&1; then echo "ok $$name"; \
 	  else failed="$$failed $$name"; echo "FAILED $$name"; tail -5 $(ECO_LOG)/$$name.log; fi; }; \
-	check signoff-input_scheduler_eco1 signoff run signoff/input_scheduler_eco1.toml; \
-	check signoff-pigfish_arb_eco1 signoff run signoff/pigfish_arb_eco1.toml; \
+	check signoff-input_scheduler_eco1 signoff run signoff/input_scheduler_eco1.toml $(ECO_SIGNOFF_ARGS); \
+	check signoff-pigfish_arb_eco1 signoff run signoff/pigfish_arb_eco1.toml $(ECO_SIGNOFF_ARGS); \
 	check scan-shift-input_scheduler bash tests/scan_shift/run.sh $(EP)/final.def input_scheduler; \
 	check scan-shift-pigfish_arb bash tests/scan_shift/run.sh $(ET) $(EP); \
 	check scan-capture bash tests/scan_shift/run.sh --capture $(ET) $(EP); \
