@@ -170,6 +170,8 @@ ECO_LOG := $(E)/signoff-all
 ECO_SIGNOFF_ARGS :=
 .PHONY: eco1-signoff
 eco1-signoff:
+	$(MAKE) input_scheduler-finish input_scheduler-views
+	$(MAKE) top-finish
 	$(MAKE) eco1-partition eco1-top
 	mkdir -p $(ECO_LOG)
 	failed=""; \
