@@ -7,6 +7,9 @@ of the plan added the cases R2-1 to R2-5, which were fixed in the same way.
 Test-mode entry and exit, which neither review examined, have row TM. The
 changes after release 1.0, scan capture (release 1.1) and the buffer limit per
 port of ECO 1 (release 1.2), were reviewed the same way, cases E1-1 to E1-5.
+ECO 1 was then built with the limit kept as the headroom limit - use and written
+one cycle after its decode (the specification, section ECO 1), which the rows
+take into account.
 Testbench runs are named by their plusargs. Every testbench run compares each
 ``req_ready``, ``req_flush`` and grant with the reference model in its cycle.
 
@@ -214,9 +217,11 @@ Testbench runs are named by their plusargs. Every testbench run compares each
      - medium
      - Both compares change, to use at or above the limit and use at the
        limit less one with a cell accepted.
-     - ECO 1 bench: limit 1, a cell accepted in cycle 15, then a request in
-       cycle 0 of the next slot, and an assertion that the use never exceeds
-       the limit in force. Not written yet (release 1.2).
+     - ECO 1 bench, ``+test=offsets +limit``: limits of 1 and 4 with a cell
+       accepted in cycle 15 at the limit less one, then a request offered from
+       cycle 0 of the next slot, checked against the model. The assertion
+       ``use_within_limit`` checks every cell transfer of every run against
+       the limit in force.
    * - E1-2
      - Written as the use plus this cycle's acceptance against the limit, the
        check puts a 9-bit increment and compare behind ``req_valid``, the
@@ -225,8 +230,8 @@ Testbench runs are named by their plusargs. Every testbench run compares each
      - medium
      - Both compares are formed from registers only, so the request pins meet
        one AND-OR before the ready register, as in release 1.0.
-     - ECO 1 run record: slack of the ``req_valid`` to ``request_ready`` path
-       at SS before and after the ECO. Not run yet (release 1.2).
+     - Run E1: the ``req_valid`` to ready register paths at SS, +68.7 and
+       +57.9 ps before the ECO and +109.3 and +113.1 ps after it.
    * - E1-3
      - The plan held the clock gates open in ``capture``. The gates' test
        input is ``scan_en & test_mode``, so in ``capture`` a gated flop (class
@@ -246,16 +251,18 @@ Testbench runs are named by their plusargs. Every testbench run compares each
      - low
      - The ECO uses scan flops, stitched into a chain near the request intake
        and not at a chain end.
-     - Scan shift check of the ECO'd top through all 36 chains, with the chain
-       table updated. Not run yet (release 1.2).
+     - Run E1: scan shift of the ECO'd partition and of the top through all
+       36 chains, and the chain table of the partition written by the ECO
+       (chain 2 of each partition 589 flops).
    * - E1-5
      - The limit word's must-be-zero list named bits 49:23 only, so a limit
        word with bit 63 set would write the limit, while release 1.0 discards
        every configuration word with any of bits 63:50 set.
      - low
      - Bits 63:23 must be 0 in a limit word.
-     - ECO 1 bench: a limit word with bit 63 set is discarded. Not written yet
-       (release 1.2).
+     - ECO 1 bench, ``+test=offsets +limit``: limit words with bit 63 set,
+       with a must-be-zero bit in 5:4 or 8:6, with bits 3 and 2 both set, and
+       with values 0 and 257 are discarded.
 
 Points recomputed and found to hold in the review:
 

@@ -778,6 +778,20 @@ register-file model has the wrong ports. ``make handoff`` does not copy them.
        40 ns after a control change (data-sheet maximum 100 ns) and returns
        400 ns later. ``clk_out`` stays low until the first lock.
 
+The design after ECO 1
+----------------------
+
+ECO 1 adds a buffer limit per port, set by a configuration word that the
+interface document defines. It is made on the routed partition of release 1.1,
+whose pins, pin shapes, outline and supply pins stay, so the top's netlist,
+placement and wiring are those of the release, and every pin, bump, keep-out
+and budget in these notes holds for both designs. The chip takes the partition
+GDS, the top's merged GDS and the timing views of the design after the ECO from
+``make handoff HANDOFF_ECO=eco1``. Each partition has 24 more scan flops, all in
+its chain 2, so the chains on ``scan_in[4k+2]`` and ``scan_out[4k+2]`` hold 589
+flops and shift time is set by them (5.89 us per load at 100 MHz). A test
+generator must use the chain table of the design it tests.
+
 Estimates
 ---------
 

@@ -329,3 +329,33 @@ and the fix.
      - 0
      - 273.94 x 342.36
      - R4: release run of 1.1
+   * - R5
+     - both
+     - make signoff in a clean checkout of 63b543d, after ECO 1's files joined the project: OPEN (mutants; levels), as R4
+     - +15.8 and +75.3 (sign-off)
+     - 0
+     - +10.3 and +10.3 (sign-off)
+     - not read
+     - 0
+     - as R4
+     - E1: ECO 1, the buffer limit per port
+   * - E1
+     - input_scheduler
+     - ECO 1 on the routed partition of 1.1, make eco1-signoff in a clean checkout of 3413dac: OPEN (goals: setup)
+     - +14.5 (sign-off)
+     - 0
+     - +10.5 (sign-off)
+     - not read
+     - 0
+     - 101.95 x 78.57
+     - E1: ECO 1, the buffer limit per port
+   * - E1
+     - pigfish_arb
+     - the released top around the ECO'd partition: OPEN (frozen, a fault of the command; levels)
+     - +75.3 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - not read
+     - 0
+     - 273.94 x 342.36
+     - E1: ECO 1, the buffer limit per port
