@@ -151,8 +151,8 @@ Own checks
    failed: none
 
 The whole run took 74 minutes on 15 cores beside run R5, ``make signoff`` in a clean checkout of commit
-63b543d, which rebuilt the released design with both layouts byte for byte as in release 1.1 and gave the
-verdicts of R4. The figures of both ECO configurations are recorded in ``runs/signoff.csv`` (commit 3461457).
+63b543d, which rebuilt the released design with both layouts byte for byte as in release 1.1, gave the
+verdicts of R4 and passed every own check ("failed: none"). The figures of both ECO configurations are recorded in ``runs/signoff.csv`` (commit 3461457).
 
 Not checked
 -----------
