@@ -31,6 +31,8 @@ if [[ $2 == */* || $2 == *.v ]]; then
   clock=scan_clk
   top_netlist=$(netlist_of "$1")
   partition_netlist=$(netlist_of "$2")
+  [ -d "$2" ] && partition_folder=$2 || partition_folder=$(dirname "$2")
+  chain_table=$(realpath -ms "$partition_folder")/reports/scan_chains.txt
   for file in "$top_netlist" "$partition_netlist"; do
     if ! [[ $file == *.v && -f $file ]]; then
       [ $mode = shift ] && echo "scan shift: no netlist $file" || echo "scan capture: FAIL (no netlist $file)"
@@ -82,6 +84,33 @@ located=(
   'u_bus_station_(south|north)\.bus_out\[[0-9]+\]'
 )
 
+# the 24 registers of ECO 1 in each partition copy are compared when the partition's chain table lists them,
+# and a netlist that disagrees with its table fails
+buffer_limit=0
+if [ $mode = capture ]; then
+  [ -f "$chain_table" ] || { echo "scan capture: FAIL (no chain table $chain_table)"; exit 1; }
+  limit_registers='u_intake\.(limit_word|limit_step|headroom)'
+  listed=$(grep -cE "$limit_registers" "$chain_table")
+  present=$(grep -cE "$limit_registers" "$partition_netlist")
+  if [ "$listed" -ne 0 ] && [ "$listed" -ne 24 ]; then
+    echo "scan capture: FAIL ($chain_table lists $listed ECO 1 registers, not 0 or 24)"
+    exit 1
+  elif [ "$listed" -eq 24 ] && [ "$present" -eq 0 ]; then
+    echo "scan capture: FAIL ($chain_table lists the ECO 1 registers and $partition_netlist has none)"
+    exit 1
+  elif [ "$listed" -eq 0 ] && [ "$present" -ne 0 ]; then
+    echo "scan capture: FAIL ($partition_netlist has ECO 1 registers that $chain_table does not list)"
+    exit 1
+  elif [ "$listed" -eq 24 ]; then
+    buffer_limit=1
+    located+=(
+      'u_sched_[0-7]/g_port\[[01]\]\.u_intake\.(limit_word|limit_step|headroom\[[0-9]\])'
+      'u_sched_[0-7]/g_port\[[01]\]\.u_intake\.(slot_word|accepted_last|in_use\[[0-8]\])'
+      'u_sched_[0-7]/g_port\[[01]\]\.u_grant\.grant_valid'
+    )
+  fi
+fi
+
 # chains from the netlists; the shift self-test simulates a copy with one chain cut
 simulated=$netlists
 bench=scan_shift_tb
@@ -127,6 +156,7 @@ done
 # the capture self-test leaves scan_en high at the capture edge
 plusargs=()
 [ $mode = capture ] && [ $expect = fail ] && plusargs=(+hold_scan_en)
+[ $buffer_limit -eq 1 ] && plusargs+=(+buffer_limit)
 
 simulation_start=$(date +%s)
 bash tools/simulate.sh $out/files.f $bench -nospecify --seed 1 "${plusargs[@]}" > $out/sim.log 2>&1
@@ -138,7 +168,7 @@ if [ $mode = capture ]; then
   grep -m 10 -E "^(ERROR|Error)|error:" $out/sim.log
   end=$(date +%s)
   echo "scan capture: simulator exit $status, simulation $(( end - simulation_start )) s, all $(( end - start )) s, log $out/sim.log"
-  groups=7
+  groups=$(( buffer_limit ? 13 : 7 ))
   compared=$(grep -cE "^group .*: [1-9][0-9]* bits compared, [0-9]+ mismatches$" $out/sim.log)
   verdict=$(sed -n 's/^SCAN CAPTURE \(PASS\|FAIL\): //p' $out/sim.log)
   if [ $expect = pass ]; then

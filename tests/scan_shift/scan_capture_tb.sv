@@ -14,14 +14,53 @@ module scan_capture_tb;
   localparam int WRITTEN_OFFSETS = 4;
   localparam int HELD_OFFSETS = 5;
   localparam int RESET_STAGES = 6;
-  localparam int GROUPS = 7;
+  localparam int LIMIT_DECODED = 7;
+  localparam int LIMIT_HELD = 8;
+  localparam int LIMIT_STEPS = 9;
+  localparam int HEADROOM_WRITTEN = 10;
+  localparam int HEADROOM_STEPPED = 11;
+  localparam int HEADROOM_HELD = 12;
+  localparam int GROUPS = 13;
+  localparam int RELEASED_GROUPS = 7;
   localparam string GROUP_NAME [GROUPS] = '{
     "request words, port ready", "request words, port not ready", "south bus station", "north bus station",
-    "class offsets, written", "class offsets, held", "reset stages"
+    "class offsets, written", "class offsets, held", "reset stages", "limit flags, decoded",
+    "limit flags, held", "limit step flags", "headroom, limit written", "headroom, stepped", "headroom, held"
   };
 
   // port 2k+p is port p of u_sched_k, and every pair of ready bits occurs in some partition
   localparam logic [PORTS-1:0] READY = 16'hc639;
+
+  // ECO 1 state of each port, loaded with phase[1:0] of u_sched_k at k % 4. A word of -1 is a cell word, any
+  // other a limit word with that value, which decodes from 1 to 256 only.
+  localparam int SLOT_WORD = 0;
+  localparam int ACCEPTED_LAST = 1;
+  localparam int GRANT_VALID = 2;
+  localparam int LIMIT_WORD = 3;
+  localparam int LIMIT_STEP = 4;
+  localparam int WORD = 5;
+  localparam int HEADROOM = 6;
+  localparam int IN_USE = 7;
+  localparam int OFFSET = 8;
+  localparam int LIMIT_STATE [PORTS][9] = '{
+    // slot, accepted, grant, limit flag, step flag, word, headroom, in use, offset value
+    '{0, 0, 0, 1, 1, 300, 'h200, 45, 300},
+    '{1, 1, 0, 0, 0, -1, 'h000, 46, 12},
+    '{1, 0, 1, 0, 0, 256, 'h1ff, 7, 99},
+    '{0, 1, 1, 1, 1, 1, 'h155, 8, 98},
+    '{0, 1, 1, 1, 0, -1, 'h0aa, 200, 20},
+    '{1, 0, 1, 0, 0, 17, 'h3ff, 9, 33},
+    '{1, 1, 0, 1, 0, 100, 'h2cc, 3, 256},
+    '{1, 0, 1, 1, 1, 257, 'h133, 0, 511},
+    '{0, 0, 0, 0, 0, 64, 'h0f0, 77, 5},
+    '{1, 1, 1, 1, 0, -1, 'h30f, 78, 6},
+    '{1, 1, 0, 1, 0, -1, 'h100, 11, 7},
+    '{1, 0, 1, 1, 0, 0, 'h0ff, 12, 8},
+    '{0, 0, 0, 1, 1, -1, 'h3a5, 511, 0},
+    '{1, 1, 0, 1, 1, -1, 'h05a, 100, 100},
+    '{1, 0, 0, 0, 1, 200, 'h201, 13, 9},
+    '{0, 1, 1, 0, 0, -1, 'h37e, 14, 10}
+  };
 
   logic          scan_clk = 1'b0;
   logic          ref_clk = 1'b0;
@@ -107,6 +146,54 @@ module scan_capture_tb;
   logic [11:0]  entry [PORTS];
   logic [543:0] bus_loaded;
   bit           hold_scan_en;
+  bit           buffer_limit;
+
+  // loads the ECO 1 registers of a port and their fan-in, and expects what the request intake gives them
+  function automatic void limit_registers(string sched, int p, int port, logic [1:0] phase);
+    string      intake = $sformatf("%sg_port[%0d].u_intake.", sched, p);
+    int         state [9] = LIMIT_STATE[port];
+    logic [9:0] headroom = 10'(state[HEADROOM]);
+    bit         is_cell;
+    bit         is_limit;
+    bit         counted;
+    bit         step;
+    logic [63:0] loaded;
+
+    if (state[WORD] < 0)
+      word[port] &= 64'h0003_ffff_ffff_fffc;
+    else
+      word[port] = {41'd0, 14'(state[WORD]), 9'h00b};
+    offset_value[port][8:0] = 9'(state[OFFSET]);
+
+    loaded = word[port];
+    is_cell = loaded[1:0] == 2'd0 && loaded[63:50] == 14'd0;
+    is_limit = loaded[1:0] == 2'd3 && loaded[3:2] == 2'd2 && loaded[8:4] == 5'd0 && loaded[63:23] == 41'd0
+               && loaded[22:9] != 14'd0 && loaded[22:9] <= 14'd256;
+    counted = state[ACCEPTED_LAST] && is_cell;
+    step = counted || state[LIMIT_STEP];
+
+    load({intake, "slot_word"}, state[SLOT_WORD]);
+    load({intake, "accepted_last"}, state[ACCEPTED_LAST]);
+    load($sformatf("%sg_port[%0d].u_grant.grant_valid", sched, p), state[GRANT_VALID]);
+    load({intake, "limit_word"}, state[LIMIT_WORD]);
+    load({intake, "limit_step"}, state[LIMIT_STEP]);
+    load({intake, "headroom"}, headroom, 10);
+    load({intake, "in_use"}, state[IN_USE], 9);
+
+    if (phase[0])
+      expect_value(LIMIT_DECODED, {intake, "limit_word"}, state[SLOT_WORD] && is_limit);
+    else
+      expect_value(LIMIT_HELD, {intake, "limit_word"}, state[LIMIT_WORD]);
+    expect_value(LIMIT_STEPS, {intake, "limit_step"}, phase[1] && state[LIMIT_WORD] && counted);
+    if (phase[1] && state[LIMIT_WORD])
+      expect_value(HEADROOM_WRITTEN, {intake, "headroom"}, state[OFFSET] - state[IN_USE], 10);
+    else if (step && !state[GRANT_VALID])
+      expect_value(HEADROOM_STEPPED, {intake, "headroom"}, headroom - 10'd1, 10);
+    else if (!step && state[GRANT_VALID])
+      expect_value(HEADROOM_STEPPED, {intake, "headroom"}, headroom + 10'd1, 10);
+    else
+      expect_value(HEADROOM_HELD, {intake, "headroom"}, headroom, 10);
+  endfunction
 
   initial begin
     int compared [GROUPS];
@@ -117,6 +204,7 @@ module scan_capture_tb;
 
     process::self().srandom(11);
     hold_scan_en = $test$plusargs("hold_scan_en");
+    buffer_limit = $test$plusargs("buffer_limit");
     for (int n = 0; n < LOCATED; n++) located_index[LOCATED_NAME[n]] = n;
     for (int c = 0; c < CHAINS; c++) begin
       for (int i = 0; i < MAX_LENGTH; i++) stream[c][i] = 1'($urandom);
@@ -129,7 +217,10 @@ module scan_capture_tb;
 
       load({sched, "u_reset.stage_n"}, 1);
       load({sched, "u_reset.copy_n"}, '1, 14);
-      load({sched, "u_timer.phase"}, 16'h8000, 16);
+      // phase[15] opens the offset writes. With ECO 1, phase[0] and phase[1] are set as well in some copies
+      // to decode the limit word and write the headroom. No timer holds such a phase, but only the intake's
+      // limit logic reads those bits among the compared registers.
+      load({sched, "u_timer.phase"}, buffer_limit ? 16'h8000 | 16'(k % 4) : 16'h8000, 16);
 
       for (int p = 0; p < 2; p++) begin
         automatic int    port = 2*k + p;
@@ -138,6 +229,7 @@ module scan_capture_tb;
 
         word[port] = {$urandom, $urandom};
         offset_value[port] = 12'($urandom);
+        if (buffer_limit) limit_registers(sched, p, port, 2'(k % 4));
         entry[port] = ~offset_value[port];
 
         load({intake, "request_ready"}, READY[port]);
@@ -229,7 +321,7 @@ module scan_capture_tb;
       end
     end
 
-    for (int g = 0; g < GROUPS; g++) begin
+    for (int g = 0; g < (buffer_limit ? GROUPS : RELEASED_GROUPS); g++) begin
       $display("group %0s: %0d bits compared, %0d mismatches", GROUP_NAME[g], compared[g], mismatches[g]);
       total += compared[g];
       if (compared[g] == 0) empty++;
