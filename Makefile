@@ -36,6 +36,7 @@ all: input_scheduler-place
 include flow/partition/partition.mk
 -include flow/top/top.mk
 include flow/eco/buffer_limit.mk
+include flow/grade/112g.mk
 
 # constraints of each mode as the timer holds them on the final partition
 $(BUILD)/input_scheduler/views/input_scheduler_%.sdc: $(BUILD)/input_scheduler/10_final.odb flow/common/write_sdc.tcl

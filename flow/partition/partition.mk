@@ -124,3 +124,11 @@ $(P)/reports/check_floorplan.txt: $(P)/6_placed.odb tests/check_floorplan.tcl
 input_scheduler-clean:
 	rm -rf $(P)/synth $(P)/stamps $(P)/logs $(P)/reports $(P)/views $(P)/*.odb $(P)/*.def $(P)/*.v \
 	  $(P)/*.spef $(P)/*.gds $(P)/*.lyt
+
+# worst slack of each sign-off mode by interface on the routed partition
+$(P)/reports/final_%.modes.txt: $(P)/10_final.odb flow/common/mode_timing.tcl
+	export IN_DB=$(P)/10_final.odb SPEF=$(P)/final.spef CLOCK_TREE_BUILT=1 TIMING_MODE=$* TIMING_REPORT=$@; \
+	  $(call stage,flow/common/mode_timing.tcl,$(P)/logs/modes_$*.log)
+	cat $@
+.PHONY: input_scheduler-modes
+input_scheduler-modes: $(foreach m,func shift capture,$(P)/reports/final_$(m).modes.txt)

@@ -179,10 +179,11 @@ $(T)/reports/scan_chains_all.txt: $(T)/8_stitch.odb flow/top/chain_report.tcl
 
 # the [power] sources of the sign-off configuration come from the grid stage's bump map; the committed copy
 # must equal what the floorplan gives
+TOP_SIGNOFF_CONFIG ?= signoff/pigfish_arb.toml
 top-power-sources: $(T)/5_grid.odb
-	tclsh flow/top/power_sources.tcl $(T)/reports/power_sources.toml signoff/pigfish_arb.toml write
+	tclsh flow/top/power_sources.tcl $(T)/reports/power_sources.toml $(TOP_SIGNOFF_CONFIG) write
 top-power-check: $(T)/5_grid.odb
-	tclsh flow/top/power_sources.tcl $(T)/reports/power_sources.toml signoff/pigfish_arb.toml check
+	tclsh flow/top/power_sources.tcl $(T)/reports/power_sources.toml $(TOP_SIGNOFF_CONFIG) check
 
 .PHONY: top-synth top-floorplan top-scan top-macros top-grid top-pins top-gplace top-stitch top-place top-cts \
   top-groute top-droute top-eco top-finish top-views top-picture top-check top-check-bad top-check-routed \
@@ -245,3 +246,11 @@ top-clean:
 layout-picture: $(T)/final.def
 	DEF=$(T)/final.def IMAGE=doc/layout.png RESOLUTION=0.6 MACRO_LEFS="views/quadrant_pll.lef $(PARTITION_LEF)" \
 	  $(call picture,flow/top/picture.tcl,$(T)/logs/layout_picture.log)
+
+# worst slack of each sign-off mode by interface on the routed top
+$(T)/reports/final_%.modes.txt: $(T)/16_final.odb flow/common/mode_timing.tcl
+	export IN_DB=$(T)/16_final.odb SPEF=$(T)/final.spef CLOCK_TREE_BUILT=1 TIMING_MODE=$* TIMING_REPORT=$@; \
+	  $(call stage,flow/common/mode_timing.tcl,$(T)/logs/modes_$*.log)
+	cat $@
+.PHONY: top-modes
+top-modes: $(foreach m,func shift capture,$(T)/reports/final_$(m).modes.txt)
