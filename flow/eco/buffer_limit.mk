@@ -64,8 +64,10 @@ $(E)/stamps/11_eco.sha: $(P)/10_final.odb $(EP)/patch/patch.tcl FORCE
 	@tclsh flow/common/stamp.tcl $@ $(P)/10_final.odb $(EP)/patch/patch.tcl flow/eco/partition_eco.tcl \
 	  flow/common/open.tcl $(PARTITION_SDC) $(P)/reports/scan_chains.txt
 
+# the ECO keeps the released hold margin of 10.3 ps at FF, which sign-off reads up to 0.5 ps below the
+# flow's extraction; only the ends under it get buffers
 ECO_SETUP_MARGIN := 0
-ECO_HOLD_MARGIN := 0
+ECO_HOLD_MARGIN := 10.8
 # hold buffers go where they leave a request pin path this much setup slack, not onto the ready register's
 # input, which the request pins share
 ECO_HOLD_SETUP_MARGIN := 50
@@ -74,24 +76,24 @@ $(EP)/12_repair.odb: export OUT := $(EP)/12_repair
 $(EP)/12_repair.odb: export ECO_MODE := func
 $(EP)/12_repair.odb: export ECO_SETUP_MARGIN := $(ECO_SETUP_MARGIN)
 $(EP)/12_repair.odb: export ECO_HOLD_MARGIN := $(ECO_HOLD_MARGIN)
-$(EP)/12_repair.odb: export HOLD_REPAIR_ARGS := -setup_margin $(ECO_HOLD_SETUP_MARGIN)
+$(EP)/12_repair.odb: export HOLD_REPAIR_ARGS := -setup_margin $(ECO_HOLD_SETUP_MARGIN) $(TOP_HOLD_REPAIR_ARGS)
 $(EP)/12_repair.odb: $(E)/stamps/12_repair.sha
 	$(call stage,flow/top/eco.tcl,$(EP)/logs/12_repair.log)
 $(E)/stamps/12_repair.sha: $(EP)/11_eco.odb FORCE
 	@tclsh flow/common/stamp.tcl $@ $(EP)/11_eco.odb flow/top/eco.tcl flow/common/open.tcl $(PARTITION_SDC) \
-	  -- $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_SETUP_MARGIN)
+	  -- $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_SETUP_MARGIN) $(TOP_HOLD_REPAIR_ARGS)
 
 $(EP)/12_repair_shift.odb: export IN_DB := $(EP)/12_repair.odb
 $(EP)/12_repair_shift.odb: export OUT := $(EP)/12_repair_shift
 $(EP)/12_repair_shift.odb: export ECO_MODE := shift
 $(EP)/12_repair_shift.odb: export ECO_SETUP_MARGIN := $(ECO_SETUP_MARGIN)
 $(EP)/12_repair_shift.odb: export ECO_HOLD_MARGIN := $(ECO_HOLD_MARGIN)
-$(EP)/12_repair_shift.odb: export HOLD_REPAIR_ARGS := -setup_margin $(ECO_HOLD_SETUP_MARGIN)
+$(EP)/12_repair_shift.odb: export HOLD_REPAIR_ARGS := -setup_margin $(ECO_HOLD_SETUP_MARGIN) $(TOP_HOLD_REPAIR_ARGS)
 $(EP)/12_repair_shift.odb: $(E)/stamps/12_repair_shift.sha
 	$(call stage,flow/top/eco.tcl,$(EP)/logs/12_repair_shift.log)
 $(E)/stamps/12_repair_shift.sha: $(EP)/12_repair.odb FORCE
 	@tclsh flow/common/stamp.tcl $@ $(EP)/12_repair.odb flow/top/eco.tcl flow/common/open.tcl $(PARTITION_SDC) \
-	  -- $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)
+	  -- $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_SETUP_MARGIN) $(TOP_HOLD_REPAIR_ARGS)
 
 $(EP)/13_final.odb: export IN_DB := $(EP)/12_repair_shift.odb
 $(EP)/13_final.odb: export OUT := $(EP)/13_final
@@ -177,6 +179,8 @@ eco1-signoff:
 	failed=""; \
 	check() { name=$$1; shift; echo "== $$name"; if "$$@" > $(ECO_LOG)/$$name.log 2>&1; then echo "ok $$name"; \
 	  else failed="$$failed $$name"; echo "FAILED $$name"; tail -5 $(ECO_LOG)/$$name.log; fi; }; \
+	check clock-arrivals bash tests/clock_arrivals/run.sh --reference $(P) --layout $(EP) --out $(E)/clock_arrivals; \
+	check clock-arrivals-damaged bash tests/clock_arrivals/run.sh --self-test --reference $(P) --out $(E)/clock_arrivals; \
 	check signoff-input_scheduler_eco1 signoff run signoff/input_scheduler_eco1.toml $(ECO_SIGNOFF_ARGS); \
 	check signoff-pigfish_arb_eco1 signoff run signoff/pigfish_arb_eco1.toml $(ECO_SIGNOFF_ARGS); \
 	check scan-shift-input_scheduler bash tests/scan_shift/run.sh $(EP)/final.def input_scheduler; \

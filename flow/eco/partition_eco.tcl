@@ -209,21 +209,51 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# the new registers of each port get a leaf buffer of their own, a copy of the one that clocks the port's
-# request register, driven from the same net: loading that leaf instead made its registers and the mean clock
-# arrival later, from which the port budgets count
-set leaf_buffers {}
+# clock of the new registers: a leaf buffer for each port, both fed by one small tap on the light net above
+# the fanout buffer that drives the request registers' leaf. Two more leaf inputs on the fanout net itself
+# made its 286 registers up to 8 ps later, and with them the mean arrival that the port budgets count from.
+set tap_master BUFx4_ASAP7_75t_L
+set leaf_master BUFx5_ASAP7_75t_R
+set fanouts {}
 foreach port {0 1} {
   set reference [$block findInst "g_port\\\[$port\\\].u_intake.request_ready\$_DFF_P_"]
   set leaf [[[$reference findITerm CLK] getNet] getFirstOutput]
   if {$leaf eq "NULL"} {
     error "the clock of [$reference getName] has no driver"
   }
-  set source [$leaf getInst]
-  set buffer [odb::dbInst_create $block [$source getMaster] "eco1_clock_leaf_$port"]
+  set fanout [[[[$leaf getInst] findITerm A] getNet] getFirstOutput]
+  if {$fanout eq "NULL"} {
+    error "the leaf buffer [[$leaf getInst] getName] has no driver"
+  }
+  lappend fanouts [$fanout getInst]
+}
+if {[llength [lsort -unique $fanouts]] != 1} {
+  error "the request registers of both ports no longer share a fanout buffer"
+}
+set fanout [lindex $fanouts 0]
+
+# the tap's input and the new wires beside the fanout net still leave those registers 2 to 3 ps late at SS,
+# so the fanout buffer is sized up in place
+set fanout_master BUFx10_ASAP7_75t_L
+if {![$fanout swapMaster [master $fanout_master]]} {
+  error "[$fanout getName] cannot take $fanout_master"
+}
+
+set tap [odb::dbInst_create $block [master $tap_master] eco1_clock_tap]
+set tap_net [odb::dbNet_create $block eco1_clock_branch]
+$tap_net setSigType CLOCK
+[$tap findITerm A] connect [[$fanout findITerm A] getNet]
+[$tap findITerm Y] connect $tap_net
+$tap setLocation {*}[$fanout getLocation]
+$tap setPlacementStatus PLACED
+set clock_cells [list $tap]
+lappend new_cells $tap
+
+foreach port {0 1} {
+  set buffer [odb::dbInst_create $block [master $leaf_master] "eco1_clock_leaf_$port"]
   set clock [odb::dbNet_create $block "eco1_clock_$port"]
   $clock setSigType CLOCK
-  [$buffer findITerm A] connect [[$source findITerm A] getNet]
+  [$buffer findITerm A] connect $tap_net
   [$buffer findITerm Y] connect $clock
   set xs {}
   set ys {}
@@ -236,12 +266,12 @@ foreach port {0 1} {
   }
   $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   $buffer setPlacementStatus PLACED
-  lappend leaf_buffers $buffer
+  lappend clock_cells $buffer
   lappend new_cells $buffer
 }
 set held {}
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $leaf_buffers $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[lsearch -exact $clock_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -250,7 +280,8 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-puts "clock: [llength $leaf_buffers] leaf buffers of [[$source getMaster] getName] for the new registers"
+puts "clock: $tap_master on [[[$tap findITerm A] getNet] getName] for two leaf buffers of $leaf_master,\
+  [$fanout getName] now $fanout_master"
 
 # scan: the new registers join the chain of the port 0 request register right after it, in a path from
 # place to place, so the chain keeps its ends and, with an even count of inverting flops, its polarity
