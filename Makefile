@@ -49,22 +49,26 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_PARTITION := $(foreach f,final.gds final.v final.spef views/input_scheduler.lef \
   $(foreach c,ss tt ff,views/input_scheduler_$(c).lib) $(foreach m,func shift capture,views/input_scheduler_$(m).sdc),$(BUILD)/input_scheduler/$(f))
 PLL_MODEL := models/quadrant_pll_pkg.sv models/quadrant_pll_model.sv
-# make handoff HANDOFF_ECO=eco1 hands over the design after ECO 1 instead of the released one
+# make handoff HANDOFF_ECO=eco1 hands over the design after ECO 1 instead of the released one, and
+# make handoff HANDOFF_GRADE=112g the 112G grade with its PLL model
 HANDOFF_ECO :=
+HANDOFF_GRADE :=
+HANDOFF_FROM := $(or $(HANDOFF_ECO),$(HANDOFF_GRADE))
+HANDOFF_PLL_MODEL := $(if $(HANDOFF_GRADE),$(addprefix $(BUILD)/$(HANDOFF_GRADE)/src/,$(PLL_MODEL)),$(PLL_MODEL))
 .PHONY: handoff
 handoff: input_scheduler-finish input_scheduler-views $(HANDOFF_PARTITION)
 	$(MAKE) top-finish
-	$(if $(HANDOFF_ECO),$(MAKE) $(HANDOFF_ECO)-views)
+	$(if $(HANDOFF_FROM),$(MAKE) $(HANDOFF_FROM)-views)
 	rm -rf $(HANDOFF)
 	for level in input_scheduler pigfish_arb; do \
-	  folder=$(BUILD)/$(if $(HANDOFF_ECO),$(HANDOFF_ECO)/)$$level; mkdir -p $(HANDOFF)/$$level; \
+	  folder=$(BUILD)/$(if $(HANDOFF_FROM),$(HANDOFF_FROM)/)$$level; mkdir -p $(HANDOFF)/$$level; \
 	  cp $$folder/final.gds $(HANDOFF)/$$level/$$level.gds; \
 	  cp $$folder/final.v $(HANDOFF)/$$level/$$level.v; \
 	  cp $$folder/final.spef $(HANDOFF)/$$level/$$level.spef; \
 	  cp $$folder/views/$$level.lef $$folder/views/$$level*.lib $$folder/views/$$level*.sdc $(HANDOFF)/$$level/; \
 	done
 	mkdir -p $(HANDOFF)/quadrant_pll
-	cp views/quadrant_pll.lef views/quadrant_pll_*.lib $(PLL_MODEL) $(HANDOFF)/quadrant_pll/
+	cp views/quadrant_pll.lef views/quadrant_pll_*.lib $(HANDOFF_PLL_MODEL) $(HANDOFF)/quadrant_pll/
 	python3 flow/top/pll_budgets.py $(BUILD)/pigfish_arb/reports/bumps.tsv $(PLL_HALO_UM) $(HANDOFF)/quadrant_pll/budgets.txt
 	commit="$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with local changes')"; \
 	  cd $(HANDOFF) && { echo "# hand-off views of commit $$commit"; \

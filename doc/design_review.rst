@@ -6,7 +6,9 @@ work. The findings DR-1 to DR-9 below were confirmed and fixed. A second review
 of the plan added the cases R2-1 to R2-5, which were fixed in the same way.
 Test-mode entry and exit, which neither review examined, have row TM. The
 changes after release 1.0, scan capture (release 1.1) and the buffer limit per
-port of ECO 1 (release 1.2), were reviewed the same way, cases E1-1 to E1-5.
+port of ECO 1 (release 1.2), were reviewed the same way, cases E1-1 to E1-5,
+as were the clock balance of ECO 1 (release 1.2.1, case G-3) and the 112G
+grade (release 1.3, cases G-1 and G-2).
 ECO 1 was then built with the limit kept as the headroom limit - use and written
 one cycle after its decode (the specification, section ECO 1), which the rows
 take into account.
@@ -263,6 +265,54 @@ Testbench runs are named by their plusargs. Every testbench run compares each
      - ECO 1 bench, ``+test=offsets +limit``: limit words with bit 63 set,
        with a must-be-zero bit in 5:4 or 8:6, with bits 3 and 2 both set, and
        with values 0 and 257 are discarded.
+   * - G-1
+     - 878.906 MHz is N/M = 90/16 of the reference. The released settings
+       check discards every word with 16N above 85M (90/16 gives 1,440
+       against 1,360), and the PLL model never locks above 85/16, so a part of
+       the 112G grade could never leave 830.078 MHz and its clock could not be
+       simulated.
+     - high
+     - The grade patch raises the bound to 16N at most 90M in the partition's
+       settings check, the reference model, the PLL model and the settings
+       tests. The reset value and the return after 4,096 ``ref_clk`` cycles
+       stay 85/16.
+     - Grade bench, ``+test=settings`` at both levels: a 90/16 word is
+       accepted, the PLL relocks and grants resume, a 91/16 word is
+       discarded, and the lock timeout returns to 85/16 from 90/16. Each case
+       fails with the grade's RTL, model or PLL patch left out. Equivalence
+       of the grade's netlists with the patched RTL (run G3).
+   * - G-2
+     - Port budgets scaled with the period (567 and 510 ps) would ease the
+       specification's 600 and 540 ps. At 600 ps the partition's scan pins in
+       ``func`` have 1,137.7 - 36 - 840 = 261.7 ps inside against the 313.2 ps
+       used in release 1.1, and the ``req_valid`` to ``req_ready`` path is
+       about 6 ps short.
+     - high
+     - The grade's limits are the released ones with only the period
+       tightened, so 600 and 540 ps stay. The scan input paths were short
+       because of hold buffers for the 50 ps hold budget outside every pin.
+       The scan pins are driven from the top's scan ports, and their hold
+       budget was derived again from the top's flat timing, 20 ps, which the
+       flat timing check holds the top to (the specification, section The
+       112G grade).
+     - Grade sign-off at both levels with these budgets, own flat timing of
+       the grade in every mode at SS and FF against the partition's budgets,
+       and the scan pin paths before and after in runs G1 and G2.
+   * - G-3
+     - The new sinks of ECO 1 at the mean clock arrival can move a mean over
+       2,286 registers by about 0.2 ps, but it moved 1.2 ps, because the input
+       load of the two new ``BUFx8`` leaf buffers delays the released sinks on
+       that branch. The ``scan_in[3]`` path then stays near +14.7 ps against
+       the goal of +15.8 ps.
+     - medium
+     - The new leaf buffers hang on one small tap above the loaded net, and
+       the net's driver is sized up within the resize goal. The ECO's goals
+       stay as set.
+     - Per-register comparison of clock arrivals at SS, TT and FF against
+       release 1.1, which fails on the layout of release 1.2 (run E2). It
+       still fails after the fix, by up to 3.2 ps, because the new wires
+       couple onto released clock nets, and is listed as a miss. The ECO's
+       sign-off with its goals unchanged (run E2).
 
 Points recomputed and found to hold in the review:
 

@@ -482,6 +482,13 @@ control register returns to 85/16 and the wait starts again. The block then
 resumes at 830.078 MHz without ``rst_n``. A setting that the PLL never locks to
 therefore costs one timeout and one relock at 85/16.
 
+In the 112G grade a settings word is accepted when M is at least 1, N is at
+least 2M and 16N is at most 90M, so 90/16 (878.906 MHz from the 156.25 MHz
+reference) is accepted and 91/16 is discarded like any other word outside the
+range. The control register still resets to 85/16 and returns to 85/16 after
+the timeout, so a grade part starts at 830.078 MHz and runs at 878.906 MHz once
+the 90/16 word has been written.
+
 Resets
 ------
 

@@ -1420,3 +1420,69 @@ outside each pin in both test modes.
 
 Between the stations the bus has a whole cycle less uncertainty, 1,169 ps, for
 the run past the PLL.
+
+The 112G grade
+--------------
+
+The next fabric generation runs the line-card lanes at 112.5 Gb/s. The core
+clock stays the lane rate over 128 bits, so the 112G grade runs at 878.906 MHz
+and is closed at a period of 1.1377 ns. It has the function of release 1.2,
+with one change to the PLL settings below, and is built again from synthesis
+to GDS in the released outline, with the released pins, memories, PLL and power
+grid, so that it drops into the same chip floorplan. The slot stays 16 cycles
+and the grant latency 28 cycles. Apart from the period its limits are those of
+the released design, and it builds beside it under its own make targets
+(``make 112g-signoff``).
+
+878.906 MHz is 90/16 of the 156.25 MHz reference, above the released bound on
+the settings. In the grade a settings word is accepted when M is at least 1, N
+is at least 2M and 16N is at most 90M, in the partition's settings check, the
+reference model, the PLL model and the settings tests. 1,595 of the 3,968
+words with M at least 1 are then accepted. The control register still resets
+to 85/16 and returns to it after 4,096 ``ref_clk`` cycles without lock, so a
+grade part starts at 830.078 MHz and runs at 878.906 MHz once the 90/16 word is
+written. Lock at 90/16 is outside the range that the released design asks of
+the PLL, and is an assumption that the PLL's owners must confirm.
+
+The port budgets are the released ones, so less is left inside every level.
+
+.. list-table:: Budgets of the 112G grade
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Pins
+     - Outside
+     - Left inside
+   * - Top: requests, ``req_ready``, ``req_flush``, grants
+     - 600 ps
+     - 1,137.7 - 36 - 600 = 501.7 ps
+   * - Top: ``bus_in``, ``bus_out``
+     - 540 ps
+     - 1,137.7 - 36 - 540 = 561.7 ps, edge to station
+   * - Partition: request, grant, ``req_ready`` and ``req_flush`` pins
+     - 700 ps
+     - 1,137.7 - 36 - 700 = 401.7 ps
+   * - Partition: ``scan_in``, ``scan_out``
+     - 840 ps
+     - 1,137.7 - 36 - 840 = 261.7 ps
+   * - Partition: spine interface, reset and test pins
+     - 540 ps
+     - 1,137.7 - 36 - 540 = 561.7 ps
+   * - Every pin in ``shift`` and ``capture``
+     - 3 ns at the top, 3.4 ns at a partition
+     - 7 ns and 6.6 ns
+
+At the released layouts these budgets left the partition's scan pins about
+50 ps short in ``func``. A scan input path is a single scan flop and its wire,
+but the hold buffers in front of it take about 240 ps at SS. They are there
+for the partition's hold budget of 50 ps outside, which covers the skew
+between the spine's registers and a partition's. The scan pins, however, are
+driven straight from the top's scan ports, whose budgets count from the top's
+mean clock arrival, and at FF the partitions' mean arrivals lie at most 4.0 ps
+after the top's (flat timing of run E1). In the grade the partition's scan
+pins therefore have 20 ps outside on the hold side in every mode, and flat
+timing holds the top to it. The other pins keep 50 ps. The partition's layout
+flow also gives ``scan_en`` the exception that the top's flow has (eight
+cycles for setup, no hold check), since at 1.1377 ns its buffer tree to 2,286
+scan flops missed the 840 ps budget and drew the flow's repair away from real
+paths. No signed-off mode has an exception at the partition.

@@ -1,6 +1,7 @@
 #!/bin/bash
-# checks run on every landing: sources, bench and mutants at both levels, the bench of ECO 1, the partition
-# through placement with its floorplan check, equivalence of that netlist, and early sign-off
+# checks run on every landing: sources, bench and mutants at both levels, the benches of ECO 1 and of the 112G
+# grade, the partition through placement with its floorplan check, equivalence of that netlist, and early
+# sign-off
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -47,6 +48,10 @@ step function-top signoff run signoff/pigfish_arb.toml --only lock,design,bench,
 # the patched copy of ECO 1 and its bench
 step eco1-source make eco1-src
 step function-partition-eco1 signoff run signoff/input_scheduler_eco1.toml --only lock,design,bench,coverage --out build/ci/signoff-input_scheduler_eco1
+
+# the patched copy of the 112G grade and its bench at the top, where its settings bound is seen
+step grade-source make 112g-src
+step function-top-112g signoff run signoff/pigfish_arb_112g.toml --only lock,design,bench --out build/ci/signoff-pigfish_arb_112g
 
 # partition through global placement, then its floorplan and scan targets
 step place-partition make input_scheduler-place
