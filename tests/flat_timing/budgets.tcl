@@ -41,4 +41,5 @@ foreach key {clock period uncertainty_setup uncertainty_hold ports} {
 set target [open $::env(FLAT_OUT)/budgets.tcl w]
 puts $target [list set budgets $budgets]
 close $target
-puts "budgets: [dict size [dict get $budgets ports]] ports on [dict get $budgets clock]"
+puts "budgets: [dict size [dict get $budgets ports]] ports on [dict get $budgets clock],\
+  period [dict get $budgets period] ps, from $::env(PARTITION_SDC)"

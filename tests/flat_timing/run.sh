@@ -1,5 +1,6 @@
 #!/bin/bash
 # usage: tests/flat_timing/run.sh [--self-test] [--top-def LAYOUT.def] [--partition DIR] [--top DIR] [--out DIR]
+#          [--partition-sdc FILE] [--top-sdc FILE]
 set -u
 cd "$(dirname "$0")/../.."
 here=tests/flat_timing
@@ -9,6 +10,8 @@ bad_case=""
 top_def=""
 partition_folder=build/input_scheduler
 top_folder=build/pigfish_arb
+partition_sdc=constraints/input_scheduler.sdc
+top_sdc=constraints/pigfish_arb.sdc
 while [ $# -gt 0 ]; do
   case $1 in
     --self-test) expect=fail; bad_case=tests/cases/flat_timing_budget_cut.tcl ;;
@@ -16,7 +19,10 @@ while [ $# -gt 0 ]; do
     --partition) partition_folder=$2; shift ;;
     --top) top_folder=$2; shift ;;
     --out) out=$2; shift ;;
-    *) echo "usage: $0 [--self-test] [--top-def LAYOUT.def] [--partition DIR] [--top DIR] [--out DIR]"; exit 2 ;;
+    --partition-sdc) partition_sdc=$2; shift ;;
+    --top-sdc) top_sdc=$2; shift ;;
+    *) echo "usage: $0 [--self-test] [--top-def LAYOUT.def] [--partition DIR] [--top DIR] [--out DIR]" \
+         "[--partition-sdc FILE] [--top-sdc FILE]"; exit 2 ;;
   esac
   shift
 done
@@ -26,7 +32,7 @@ setting() {
   make -s --no-print-directory --eval='print-%: ; @echo $($*)' print-$1
 }
 export TOP=pigfish_arb PARTITION=input_scheduler
-export TOP_SDC=constraints/pigfish_arb.sdc PARTITION_SDC=constraints/input_scheduler.sdc
+export TOP_SDC=$top_sdc PARTITION_SDC=$partition_sdc
 export PLATFORM_DIR=$(setting PLATFORM_DIR) TECH_LEF=$(setting TECH_LEF) SC_LEFS="$(setting SC_LEFS)"
 lib_slow=$(setting LIB_SLOW)
 lib_fast=$(setting LIB_FAST)
@@ -50,6 +56,10 @@ if [ $expect = fail ]; then
 fi
 mkdir -p $results
 rm -rf $results/*_slow $results/*_fast $results/report.txt
+
+for file in $TOP_SDC $PARTITION_SDC; do
+  [ -s $file ] || fail "$file is missing"
+done
 
 # partition: one netlist and one set of parasitics for every copy; the kit has one extraction rule set, so
 # the same SPEF serves both corners
@@ -77,7 +87,7 @@ else
     [ -s $file ] || fail "$file is missing; before the top is finished, give --top-def with its latest layout"
   done
 fi
-source_text="$source_text; $PARTITION from $partition_folder/final.v and final.spef"
+source_text="$source_text; $PARTITION from $partition_folder/final.v and final.spef; constraints $TOP_SDC and $PARTITION_SDC"
 
 # copies, so that a level rebuilt meanwhile does not mix into the sessions; physical cells have no timing view
 # and would link as black boxes

@@ -1,16 +1,42 @@
 #!/bin/bash
-# usage: tests/four_state/run.sh [--self-test]
+# usage: tests/four_state/run.sh [--self-test] [--design JSON] [--models DIR] [--out DIR]
 set -u
 cd "$(dirname "$0")/../.."
 here=tests/four_state
+design=designs/pigfish_arb.json
+models=models
 out=build/four_state
+mode=""
+usage() {
+  echo "usage: $0 [--self-test] [--design JSON] [--models DIR] [--out DIR]"
+  exit 2
+}
+while [ $# -gt 0 ]; do
+  case $1 in
+    --self-test) mode=--self-test ;;
+    --design) [ $# -ge 2 ] || usage; design=$2; shift ;;
+    --models) [ $# -ge 2 ] || usage; models=$2; shift ;;
+    --out) [ $# -ge 2 ] || usage; out=$2; shift ;;
+    *) usage ;;
+  esac
+  shift
+done
 kit=$FLOW_HOME/platforms/asap7/verilog
-mode=${1:-}
-rm -rf $out
+rm -rf $out/models $out/case $out/files.f $out/sim.log
 mkdir -p $out/models
 
 # rtl of the top
-rtl=$(python3 -c 'import json; print("\n".join(json.load(open("designs/pigfish_arb.json"))["files"]))')
+for file in $design $models/quadrant_pll_pkg.sv $models/quadrant_pll_model.sv; do
+  [ -s $file ] || { echo "four-state: $file is missing"; exit 1; }
+done
+rtl=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $design) \
+  || { echo "four-state: cannot read $design"; exit 1; }
+for file in $rtl; do
+  [ -s $file ] || { echo "four-state: $file of $design is missing"; exit 1; }
+done
+regfile=$models/fakeregfile_32x46.v
+[ -s $regfile ] || regfile=models/fakeregfile_32x46.v
+echo "four-state: rtl from $design, PLL model from $models"
 
 # kit memories, with the OR on write corrected to a plain write
 for ram in fakeram_256x64 fakeram7_256x32; do
@@ -19,29 +45,34 @@ for ram in fakeram_256x64 fakeram7_256x32; do
 done
 
 # the PLL model publishes its control pins through its package
-cp models/quadrant_pll_pkg.sv models/quadrant_pll_model.sv $out/models/
-if ! grep -q ctrl_seen models/quadrant_pll_pkg.sv; then
+cp $models/quadrant_pll_pkg.sv $models/quadrant_pll_model.sv $out/models/
+if ! grep -q ctrl_seen $models/quadrant_pll_pkg.sv; then
   sed -i 's/^endpackage/  logic [11:0] ctrl_seen;\n\nendpackage/' $out/models/quadrant_pll_pkg.sv
   sed -i 's/^\(\s*\)import quadrant_pll_pkg::\*;/&\n\n\1always_comb ctrl_seen = ctrl;/' $out/models/quadrant_pll_model.sv
 fi
 
-# self-test: one rtl file with a reset removed
+# self-test: one rtl file with a reset removed. The case patch names the released file, and is applied to
+# the copy that the design file lists, the released file itself or one in a patched source tree
 expect=pass
 if [ "$mode" = --self-test ]; then
   expect=fail
   case_patch=tests/cases/four_state_no_reset.patch
   target=$(sed -n 's/^+++ \([^ \t]*\).*/\1/p' $case_patch)
+  listed=$(printf '%s\n' "$rtl" | grep -x -E "(.*/)?$target")
+  [ "$(printf '%s\n' "$listed" | grep -c .)" -eq 1 ] \
+    || { echo "four-state: $design does not list $target exactly once"; exit 1; }
   mkdir -p $out/case/$(dirname $target)
-  cp $target $out/case/$target
+  cp $listed $out/case/$target
   patch -s -p0 -d $out/case < $case_patch || { echo "four-state: case patch does not apply"; exit 1; }
-  rtl=$(echo "$rtl" | sed "s|^$target\$|$out/case/$target|")
+  echo "four-state: $case_patch applied to a copy of $listed"
+  rtl=$(echo "$rtl" | sed "s|^$listed\$|$out/case/$target|")
 fi
 
 {
   echo "$rtl"
   echo $out/models/quadrant_pll_pkg.sv
   echo $out/models/quadrant_pll_model.sv
-  echo models/fakeregfile_32x46.v
+  echo $regfile
   echo $out/models/fakeram_256x64.v
   echo $out/models/fakeram7_256x32.v
   echo $here/clock_gate_cell.v

@@ -1,12 +1,35 @@
 #!/bin/bash
-# usage: tests/random_starts/run.sh [--self-test] [NETLIST.v|FOLDER]
+# usage: tests/random_starts/run.sh [--self-test] [--design-dir DIR | --partition-design JSON --top-design JSON]
+#          [--out DIR] [NETLIST.v|FOLDER]
 set -u
 expect=pass
-if [ "${1:-}" = --self-test ]; then
-  expect=fail
+partition_design=designs/input_scheduler.json
+top_design=designs/pigfish_arb.json
+out=build/random_starts
+usage() {
+  echo "usage: $0 [--self-test] [--design-dir DIR | --partition-design JSON --top-design JSON] [--out DIR] [NETLIST.v|FOLDER]"
+  exit 1
+}
+
+# paths given here are taken from the caller's folder, as the netlist is
+arguments=()
+while [ $# -gt 0 ]; do
+  case $1 in
+    --self-test) expect=fail ;;
+    --design-dir) [ $# -ge 2 ] || usage
+      partition_design=$(realpath -m -s "$2/input_scheduler.json")
+      top_design=$(realpath -m -s "$2/pigfish_arb.json")
+      shift ;;
+    --partition-design) [ $# -ge 2 ] || usage; partition_design=$(realpath -m -s "$2"); shift ;;
+    --top-design) [ $# -ge 2 ] || usage; top_design=$(realpath -m -s "$2"); shift ;;
+    --out) [ $# -ge 2 ] || usage; out=$(realpath -m -s "$2"); shift ;;
+    -*) usage ;;
+    *) arguments+=("$1") ;;
+  esac
   shift
-fi
-[ $# -le 1 ] || { echo "usage: $0 [--self-test] [NETLIST.v|FOLDER]"; exit 1; }
+done
+[ ${#arguments[@]} -le 1 ] || usage
+set -- "${arguments[@]}"
 
 # a folder stands for its final netlist
 netlist=${1:-}
@@ -15,7 +38,6 @@ netlist=${1:-}
 
 cd "$(dirname "$0")/../.."
 netlist=${netlist:-$PWD/build/pigfish_arb/final.v}
-out=build/random_starts
 [ $expect = fail ] && out=$out/self-test
 kit=${FLOW_HOME:-}/platforms/asap7/verilog
 jobs=4
@@ -58,26 +80,43 @@ for ram in fakeram_256x64 fakeram7_256x32; do
 done
 
 # partition rtl, bench files and bench runs
-python3 - $out <<'END' || give_up "cannot read the design files"
+echo "random starts: partition rtl from $partition_design, bench from $top_design"
+python3 - $out $partition_design $top_design <<'END' || give_up "cannot read the design files"
 import json
 import sys
 
 out = sys.argv[1]
-top = json.load(open("designs/pigfish_arb.json"))
-partition = json.load(open("designs/input_scheduler.json"))
+partition = json.load(open(sys.argv[2]))
+top = json.load(open(sys.argv[3]))
 for name, lines in (("partition.f", partition["files"]), ("bench.f", top["bench"]["files"]),
                     ("plusargs.txt", top["bench"]["plusargs"]), ("bench_top.txt", [top["bench"]["top"]])):
     with open(f"{out}/{name}", "w") as file:
         file.write("\n".join(lines) + "\n")
 END
 
-# self-test: copies of the partition units with their old assertion guard
+for file in $(cat $out/partition.f $out/bench.f); do
+  [ -s $file ] || give_up "no $file, listed in the design files"
+done
+
+# the PLL model beside the package that the bench reads, so that a grade's bench gets the grade's model
+pll_package=$(grep -E '(^|/)quadrant_pll_pkg\.sv$' $out/bench.f)
+[ "$(printf '%s\n' "$pll_package" | grep -c .)" -eq 1 ] || give_up "the bench does not list quadrant_pll_pkg.sv once"
+pll_model=$(dirname $pll_package)/quadrant_pll_model.sv
+regfile=$(dirname $pll_package)/fakeregfile_32x46.v
+[ -s $regfile ] || regfile=models/fakeregfile_32x46.v
+[ -s $pll_model ] || give_up "no $pll_model"
+echo "random starts: PLL model $pll_model"
+
+# self-test: copies of the partition units with their old assertion guard. The case patch names the released
+# files, and is applied to the copies that the partition's design file lists
 if [ $expect = fail ]; then
   case_patch=tests/cases/random_starts_early_arming.patch
   for target in $(sed -n 's/^+++ \([^ \t]*\).*/\1/p' $case_patch); do
+    listed=$(grep -x -E "(.*/)?$target" $out/partition.f)
+    [ "$(printf '%s\n' "$listed" | grep -c .)" -eq 1 ] || give_up "the partition does not list $target once"
     mkdir -p $out/case/$(dirname $target)
-    cp $target $out/case/$target
-    sed -i "s|^$target\$|$out/case/$target|" $out/partition.f
+    cp $listed $out/case/$target
+    sed -i "s|^$listed\$|$out/case/$target|" $out/partition.f
   done
   patch -s -p0 -d $out/case < $case_patch || give_up "the case patch does not apply"
 fi
@@ -86,8 +125,8 @@ fi
   grep _pkg $out/bench.f
   echo $netlist
   cat $out/partition.f
-  echo models/quadrant_pll_model.sv
-  echo models/fakeregfile_32x46.v
+  echo $pll_model
+  echo $regfile
   echo $out/models/fakeram_256x64.v
   echo $out/models/fakeram7_256x32.v
   ls $out/cells/*.v

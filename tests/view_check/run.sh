@@ -1,5 +1,6 @@
 #!/bin/bash
 # usage: tests/view_check/run.sh [--self-test] [--corner ss|tt|ff] [--partition DIR] [--top DIR] [--out DIR]
+#          [--partition-sdc FILE] [--top-sdc FILE]
 set -u
 cd "$(dirname "$0")/../.."
 here=tests/view_check
@@ -9,8 +10,11 @@ corner=ss
 partition_folder=build/input_scheduler
 top_folder=build/pigfish_arb
 out_root=build/view_check
+partition_sdc=constraints/input_scheduler.sdc
+top_sdc=constraints/pigfish_arb.sdc
 usage() {
-  echo "usage: $0 [--self-test] [--corner ss|tt|ff] [--partition DIR] [--top DIR] [--out DIR]"
+  echo "usage: $0 [--self-test] [--corner ss|tt|ff] [--partition DIR] [--top DIR] [--out DIR]" \
+    "[--partition-sdc FILE] [--top-sdc FILE]"
   exit 2
 }
 while [ $# -gt 0 ]; do
@@ -20,6 +24,8 @@ while [ $# -gt 0 ]; do
     --partition) [ $# -ge 2 ] || usage; partition_folder=$2; shift ;;
     --top) [ $# -ge 2 ] || usage; top_folder=$2; shift ;;
     --out) [ $# -ge 2 ] || usage; out_root=$2; shift ;;
+    --partition-sdc) [ $# -ge 2 ] || usage; partition_sdc=$2; shift ;;
+    --top-sdc) [ $# -ge 2 ] || usage; top_sdc=$2; shift ;;
     *) usage ;;
   esac
   shift
@@ -65,13 +71,18 @@ for level in $levels; do
   folder=$results/$level
   mkdir -p $folder
   built=$partition_folder
-  [ $level = pigfish_arb ] && built=$top_folder
-  for file in $built/final.v $built/final.spef constraints/$level.sdc; do
+  sdc=$partition_sdc
+  if [ $level = pigfish_arb ]; then
+    built=$top_folder
+    sdc=$top_sdc
+  fi
+  for file in $built/final.v $built/final.spef $sdc; do
     [ -s $file ] || fail "$file is missing"
   done
+  echo "$level: $built with $sdc"
   grep -v -E "$physical" $built/final.v > $folder/routed.v
   cp $built/final.spef $folder/routed.spef
-  grep -v '^set_driving_cell' constraints/$level.sdc > $folder/view.sdc
+  grep -v '^set_driving_cell' $sdc > $folder/view.sdc
 done
 
 # the top's core clock starts at the PLL, which its view replaces by the internal pin core_clk; its view has
