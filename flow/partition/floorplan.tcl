@@ -144,6 +144,11 @@ set width_steps [expr {max(floor(($width + 2 * $margin_x) / 0.432), ceil(($least
 set die_width [expr {$width_steps * 0.432}]
 set core_rows [expr {round(max(floor($height / $row_height), ceil($least_height / $row_height)))}]
 set die_height [expr {$core_rows * $row_height + 2 * $margin_y}]
+
+# a build that must drop into an existing floorplan takes that outline as it is
+if {[info exists ::env(DIE_SIZE)] && [llength $::env(DIE_SIZE)] == 2} {
+  lassign $::env(DIE_SIZE) die_width die_height
+}
 set core [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl

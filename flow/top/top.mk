@@ -84,6 +84,11 @@ $(T)/%: export HOLD_REPAIR_ARGS := $(TOP_HOLD_REPAIR_ARGS)
 # bus stations' input hold about 6 ps below the flow's own extraction, so hold keeps 12 ps here
 $(T)/%: export ECO_SETUP_MARGIN := 0
 $(T)/%: export ECO_HOLD_MARGIN := 12
+ifeq ($(GRADE),112g)
+# the 112G grade's partitions clock their registers about 15 ps before the spine's at FF, so the mean arrival of
+# the whole block, from which flat timing counts the bus ports, lies earlier than the spine's alone
+$(T)/%: export ECO_HOLD_MARGIN := 24
+endif
 
 # the leaf buffers of the earliest registers at FF go to the regular threshold, at most this many
 $(T)/%: export CLOCK_VT_MAX_SWAPS := 8
