@@ -26,10 +26,13 @@ GRADE_TOP_SDC := constraints/pigfish_arb_112g.sdc
 GRADE_MAKE = $(MAKE) BUILD=$(G) GRADE=112g PARTITION_SDC=$(GRADE_PARTITION_SDC) TOP_SDC=$(GRADE_TOP_SDC) \
   PARTITION_RTL="$(GRADE_PARTITION_RTL)" TOP_RTL="$(GRADE_TOP_RTL)" TOP_SIGNOFF_CONFIG=signoff/pigfish_arb_112g.toml
 
-.PHONY: 112g-partition-modes 112g-modes 112g-src 112g-partition-place 112g-partition 112g-top-place 112g-top 112g-views
+.PHONY: 112g-partition-modes 112g-modes 112g-src 112g-partition-place 112g-partition 112g-top-synth 112g-top-place \
+  112g-top 112g-views
 112g-src: $(G)/src/stamp
 112g-partition-place: 112g-src
 	$(GRADE_MAKE) input_scheduler-place
+112g-top-synth: 112g-src
+	$(GRADE_MAKE) pigfish_arb-synth
 112g-partition: 112g-src
 	$(GRADE_MAKE) input_scheduler-finish input_scheduler-views
 112g-top-place: 112g-partition
@@ -80,5 +83,5 @@ GRADE_CHECK_SDC := --partition-sdc $(GRADE_PARTITION_SDC) --top-sdc $(GRADE_TOP_
 	check pll-keep-out-damaged $(GRADE_MAKE) top-check-routed-bad; \
 	check targets python3 tests/targets/check.py --partition-def $(G)/input_scheduler/final.def \
 	  --top-def $(G)/pigfish_arb/final.def --flat $(G)/flat_timing --chains $(G)/pigfish_arb/reports/scan_chains_all.txt \
-	  --partition-config input_scheduler_112g --top-config pigfish_arb_112g --out $(G)/targets; \
+	  --partition-config input_scheduler_112g --top-config pigfish_arb_112g --build $(G) --out $(G)/targets; \
 	echo "failed:$${failed:- none}"; [ -z "$$failed" ]

@@ -85,9 +85,12 @@ $(T)/%: export HOLD_REPAIR_ARGS := $(TOP_HOLD_REPAIR_ARGS)
 $(T)/%: export ECO_SETUP_MARGIN := 0
 $(T)/%: export ECO_HOLD_MARGIN := 12
 ifeq ($(GRADE),112g)
-# the 112G grade's partitions clock their registers about 15 ps before the spine's at FF, so the mean arrival of
-# the whole block, from which flat timing counts the bus ports, lies earlier than the spine's alone
+# flat timing counts the bus ports' budgets from the mean arrival of the whole block, and in the grade the
+# partitions' arrivals lay up to 15 ps off the spine's at FF (run G2), which the top's own flow does not see
 $(T)/%: export ECO_HOLD_MARGIN := 24
+# the grade's partition has a mean clock insertion of 207 ps at SS against the released 201 (run G3), and its
+# pins are delayed to that depth below the spine's mean, not the released 200 ps
+$(T)/%: export BLOCK_INSERTION := 207
 endif
 
 # the leaf buffers of the earliest registers at FF go to the regular threshold, at most this many

@@ -42,9 +42,13 @@ class Missing(Exception):
     pass
 
 
+# settings of the Makefile, with BUILD set when the layouts lie in another build folder (a grade's)
+MAKE_SETTINGS = []
+
+
 def setting(name):
-    found = subprocess.run(["make", "-s", "--no-print-directory", "--eval=print-%: ; @echo $($*)", f"print-{name}"],
-                           cwd=ROOT, capture_output=True, text=True)
+    found = subprocess.run(["make", "-s", "--no-print-directory", *MAKE_SETTINGS, "--eval=print-%: ; @echo $($*)",
+                            f"print-{name}"], cwd=ROOT, capture_output=True, text=True)
     return found.stdout.split()
 
 
@@ -674,7 +678,10 @@ def main():
     parser.add_argument("--partition-config", default=PARTITION, help="name of the partition's sign-off run")
     parser.add_argument("--top-config", default=TOP, help="name of the top's sign-off run")
     parser.add_argument("--out", default="build/targets", help="folder of the report")
+    parser.add_argument("--build", help="the Makefile's build folder, for the views that it names (a grade's)")
     arguments = parser.parse_args()
+    if arguments.build:
+        MAKE_SETTINGS.append(f"BUILD={arguments.build}")
     for key in ("partition_def", "top_def", "signoff", "flat", "chains", "out"):
         if getattr(arguments, key) == parser.get_default(key):
             continue
