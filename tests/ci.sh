@@ -1,7 +1,7 @@
 #!/bin/bash
 # checks run on every landing: sources, bench and mutants at both levels, the benches of ECO 1 and of the 112G
 # grade, the partition through placement with its floorplan check, equivalence of that netlist, and early
-# sign-off
+# sign-off of both levels, released and of the grade
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -70,6 +70,12 @@ step four-state-top bash tests/four_state/run.sh
 step early-partition signoff run signoff/input_scheduler.toml --early build/input_scheduler/6_placed.def --out build/ci/early-input_scheduler
 step synth-top make pigfish_arb-synth
 step early-top signoff run signoff/pigfish_arb.toml --early build/pigfish_arb/1_synth.v --out build/ci/early-pigfish_arb
+
+# the grade's partition through placement and its top's synthesis, and their constraints and taps
+step place-partition-112g make 112g-partition-place
+step early-partition-112g signoff run signoff/input_scheduler_112g.toml --early build/112g/input_scheduler/6_placed.def --out build/ci/early-input_scheduler_112g
+step synth-top-112g make 112g-top-synth
+step early-top-112g signoff run signoff/pigfish_arb_112g.toml --early build/112g/pigfish_arb/1_synth.v --out build/ci/early-pigfish_arb_112g
 
 echo "failed:$failures"
 echo "$passed passed, $failed failed"
