@@ -982,8 +982,12 @@ slot s + 1 into a flag, when its value also goes to the offset value register
 value less the use. A cell counted in cycle 1 is taken off in cycle 2 by a
 second flag, so the new limit governs ``req_ready`` from cycle 3. Each port
 adds 12 flops (headroom, the limit flag and the step flag), 24 per partition.
-They are scan flops on their own leaf buffer, a copy of the one that clocks the
-port's request register, and join chain 2 of the partition right after the
+They are scan flops on a leaf buffer of their own for each port
+(``BUFx5_ASAP7_75t_R``). Both leaf buffers hang on one tap
+(``BUFx4_ASAP7_75t_L``) on the net above the fanout buffer that drives the
+request registers' leaves, which the ECO sizes up to ``BUFx10_ASAP7_75t_L``,
+so that the released clock net carries one small input more and not two leaf
+buffers. They join chain 2 of the partition right after the
 port 0 request register, which makes that chain 589 flops. The longest of the
 36 chains is then 7.4% over their mean of 548.5.
 
@@ -1486,3 +1490,13 @@ flow also gives ``scan_en`` the exception that the top's flow has (eight
 cycles for setup, no hold check), since at 1.1377 ns its buffer tree to 2,286
 scan flops missed the 840 ps budget and drew the flow's repair away from real
 paths. No signed-off mode has an exception at the partition.
+
+The grade's partition keeps the released outline of 101.952 x 78.570 um,
+although its netlist is larger than the released one, so that its
+utilization rises from 53.1% to about 53.6%, within a point of the target.
+Its clock tree has a mean insertion of about 207 ps at SS, and the top delays
+each partition's clock pin to that depth below the spine registers' mean
+arrival, where the released top uses 200 ps. The top's last repair keeps
+24 ps of hold at FF, where the released top keeps 12 ps, because flat timing
+counts the bus ports' budgets from the mean arrival of the whole block, which
+in the grade lies apart from the spine's own.

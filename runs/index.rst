@@ -359,3 +359,63 @@ and the fix.
      - 0
      - 273.94 x 342.36
      - E1: ECO 1, the buffer limit per port
+   * - E2
+     - input_scheduler
+     - ECO 1 with its clock on a tap and the fanout buffer sized up, make eco1-signoff in a clean checkout of 5114373: PASS; with the release bars PASS
+     - +15.9 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - not read
+     - 0
+     - 101.95 x 78.57
+     - E2: ECO 1 clock balance (release 1.2.1)
+   * - E2
+     - pigfish_arb
+     - the released top around the ECO'd partition: OPEN (frozen, a fault of the command); with the release bars FAIL (frozen only)
+     - +75.3 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - not read
+     - 0
+     - 273.94 x 342.36
+     - E2: ECO 1 clock balance (release 1.2.1)
+   * - G1
+     - both
+     - 112G grade at 1.1377 ns with the released settings, routed, slack by class read: partition scan and request inputs short
+     - -23.6 (partition scan inputs, flow's extraction)
+     - not read
+     - -4.3
+     - not read
+     - 0
+     - 102.38 x 79.11
+     - G1: the 112G grade laid out with the released settings
+   * - G2
+     - input_scheduler
+     - 112G grade with its own scan budgets, routed and signed off: timing met, goals failed (die area 8,099.6 um2)
+     - +15.1 (sign-off)
+     - 0
+     - +11.2 (sign-off)
+     - not read
+     - 0
+     - 102.38 x 79.11
+     - G2: the 112G grade with its own scan budgets, and the outline
+   * - G3
+     - input_scheduler
+     - 112G grade in the released outline, make 112g-signoff in a clean checkout of 5114373: OPEN (mutants)
+     - +14.4 (sign-off)
+     - 0
+     - +12.9 (sign-off)
+     - not read
+     - 0
+     - 101.95 x 78.57
+     - G3: first clean run of the 112G grade in the released outline
+   * - G3
+     - pigfish_arb
+     - 112G grade top around the grade's partitions: OPEN (levels); own target check failed (clock balance +33.1 ps at SS)
+     - +74.2 (sign-off)
+     - 0
+     - +19.5 (sign-off)
+     - not read
+     - 0
+     - 273.94 x 342.36
+     - G3: first clean run of the 112G grade in the released outline

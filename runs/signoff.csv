@@ -19,18 +19,18 @@ input_scheduler_eco1,bench_cycles,12111
 input_scheduler_eco1,bench_grants_per_slot,16
 input_scheduler_eco1,bench_workload_end_ns,14985.1
 input_scheduler_eco1,bench_workload_start_ns,7279.5
-input_scheduler_eco1,cell_area_um2,2018.44
+input_scheduler_eco1,cell_area_um2,2017.07
 input_scheduler_eco1,core_area_um2,7658.12
 input_scheduler_eco1,die_area_um2,8010.37
 input_scheduler_eco1,excepted_endpoints,0
 input_scheduler_eco1,exceptions,4
-input_scheduler_eco1,hold_slack_ns,0.010469
+input_scheduler_eco1,hold_slack_ns,0.010584
 input_scheduler_eco1,period_ns,1.205
-input_scheduler_eco1,power_mw,32.0187
-input_scheduler_eco1,setup_slack_ns,0.014498
+input_scheduler_eco1,power_mw,32.0136
+input_scheduler_eco1,setup_slack_ns,0.015896
 input_scheduler_eco1,synth_cells,11825
 input_scheduler_eco1,timed_endpoints,15540
-input_scheduler_eco1,wire_length_um,100708
+input_scheduler_eco1,wire_length_um,100579
 pigfish_arb,bench_cycles,12111
 pigfish_arb,bench_grants_per_slot,16
 pigfish_arb,bench_workload_end_ns,14985.1
@@ -60,8 +60,8 @@ pigfish_arb_eco1,exceptions,14
 pigfish_arb_eco1,hold_slack_ns,0.010337
 pigfish_arb_eco1,max_delays_ns,1.205
 pigfish_arb_eco1,period_ns,6.4
-pigfish_arb_eco1,power_mw,266.421
-pigfish_arb_eco1,setup_slack_ns,0.075284
+pigfish_arb_eco1,power_mw,266.38
+pigfish_arb_eco1,setup_slack_ns,0.075312
 pigfish_arb_eco1,synth_cells,4397
 pigfish_arb_eco1,timed_endpoints,16941
 pigfish_arb_eco1,wire_length_um,284019
