@@ -278,9 +278,10 @@ Testbench runs are named by their plusargs. Every testbench run compares each
        stay 85/16.
      - Grade bench, ``+test=settings`` at both levels: a 90/16 word is
        accepted, the PLL relocks and grants resume, a 91/16 word is
-       discarded, and the lock timeout returns to 85/16 from 90/16. Each case
-       fails with the grade's RTL, model or PLL patch left out. Equivalence
-       of the grade's netlists with the patched RTL (run G3).
+       discarded, and the lock timeout returns to 85/16 from 90/16. The top's
+       settings run fails with the grade's RTL, model or PLL patch left out
+       (run G4). Equivalence
+       of the grade's netlists with the patched RTL (runs G3 and G4).
    * - G-2
      - Port budgets scaled with the period (567 and 510 ps) would ease the
        specification's 600 and 540 ps. At 600 ps the partition's scan pins in
@@ -297,7 +298,8 @@ Testbench runs are named by their plusargs. Every testbench run compares each
        112G grade).
      - Grade sign-off at both levels with these budgets, own flat timing of
        the grade in every mode at SS and FF against the partition's budgets,
-       and the scan pin paths before and after in runs G1 and G2.
+       and the scan pin paths before and after in runs G1 and G2; the grade's
+       release run G4.
    * - G-3
      - The new sinks of ECO 1 at the mean clock arrival can move a mean over
        2,286 registers by about 0.2 ps, but it moved 1.2 ps, because the input

@@ -792,6 +792,31 @@ its chain 2, so the chains on ``scan_in[4k+2]`` and ``scan_out[4k+2]`` hold 589
 flops and shift time is set by them (5.89 us per load at 100 MHz). A test
 generator must use the chain table of the design it tests.
 
+The 112G grade
+--------------
+
+The 112G grade is the design of release 1.2 laid out again for a core clock
+of 878.906 MHz (specification, section The 112G grade). It keeps the outline,
+pins, pin shapes, bumps, supply pins, keep-outs and port budgets of these
+notes, and drops into the same chip floorplan. The chip takes its GDS, netlists,
+parasitics, timing views and constraints from ``make handoff HANDOFF_GRADE=112g``,
+which also hands over the PLL model with the grade's settings bound. Its views
+and constraints are written for the 1.1377 ns period.
+
+A grade part comes out of reset at 85/16 (830.078 MHz) like the released one,
+and runs at 878.906 MHz once software writes the settings word 90/16. Lock at
+90/16 is an assumption that the PLL's owners must confirm. If the PLL does not
+lock within 4,096 ``ref_clk`` cycles, the control register returns to 85/16.
+
+The grade's clock tree is longer than the released one: in flat timing of run
+G4 the spine's registers arrive at 476.3 ps at SS and 291.0 ps at FF, and
+the partitions' means lie from 473.6 to 498.3 ps at SS and from 275.7 to 291.3 ps at FF,
+against 398.8 and 238.3 ps for the spine in the released layout (run E2). The
+offsets of ``core_clk_out`` in the table above belong to the released layout;
+for the grade the chip reads them from the grade's timing views. Each
+partition's scan chains are ordered again in the grade, so a test generator
+must use the grade's chain table.
+
 Estimates
 ---------
 

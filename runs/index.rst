@@ -419,3 +419,23 @@ and the fix.
      - 0
      - 273.94 x 342.36
      - G3: first clean run of the 112G grade in the released outline
+   * - G4
+     - input_scheduler
+     - release run of the 112G grade, make 112g-signoff in a clean checkout of c6a25df: OPEN (mutants); every own check passed
+     - +14.4 (sign-off)
+     - 0
+     - +12.9 (sign-off)
+     - not read
+     - 0
+     - 101.95 x 78.57
+     - G4: release run of the 112G grade (release 1.3)
+   * - G4
+     - pigfish_arb
+     - the grade's top with its partition clock pins at 207 ps below the spine: OPEN (levels); clock balance +22.0 and -15.3 ps
+     - +53.4 (sign-off)
+     - 0
+     - +19.5 (sign-off)
+     - not read
+     - 0
+     - 273.94 x 342.36
+     - G4: release run of the 112G grade (release 1.3)

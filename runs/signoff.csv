@@ -15,6 +15,22 @@ input_scheduler,setup_slack_ns,0.015844
 input_scheduler,synth_cells,11315
 input_scheduler,timed_endpoints,15396
 input_scheduler,wire_length_um,97527.5
+input_scheduler_112g,bench_cycles,12738
+input_scheduler_112g,bench_grants_per_slot,16
+input_scheduler_112g,bench_workload_end_ns,14996.7
+input_scheduler_112g,bench_workload_start_ns,7713.5
+input_scheduler_112g,cell_area_um2,2018.91
+input_scheduler_112g,core_area_um2,7658.12
+input_scheduler_112g,die_area_um2,8010.37
+input_scheduler_112g,excepted_endpoints,0
+input_scheduler_112g,exceptions,4
+input_scheduler_112g,hold_slack_ns,0.012851
+input_scheduler_112g,period_ns,1.1377
+input_scheduler_112g,power_mw,33.2508
+input_scheduler_112g,setup_slack_ns,0.014403
+input_scheduler_112g,synth_cells,11702
+input_scheduler_112g,timed_endpoints,15540
+input_scheduler_112g,wire_length_um,104197
 input_scheduler_eco1,bench_cycles,12111
 input_scheduler_eco1,bench_grants_per_slot,16
 input_scheduler_eco1,bench_workload_end_ns,14985.1
@@ -48,6 +64,23 @@ pigfish_arb,setup_slack_ns,0.075264
 pigfish_arb,synth_cells,4397
 pigfish_arb,timed_endpoints,16941
 pigfish_arb,wire_length_um,284019
+pigfish_arb_112g,bench_cycles,12111
+pigfish_arb_112g,bench_grants_per_slot,16
+pigfish_arb_112g,bench_workload_end_ns,14985.1
+pigfish_arb_112g,bench_workload_start_ns,7279.5
+pigfish_arb_112g,cell_area_um2,1245.66
+pigfish_arb_112g,core_area_um2,93122.3
+pigfish_arb_112g,die_area_um2,93786.8
+pigfish_arb_112g,excepted_endpoints,120
+pigfish_arb_112g,exceptions,14
+pigfish_arb_112g,hold_slack_ns,0.019505
+pigfish_arb_112g,max_delays_ns,1.1377
+pigfish_arb_112g,period_ns,6.4
+pigfish_arb_112g,power_mw,276.659
+pigfish_arb_112g,setup_slack_ns,0.053415
+pigfish_arb_112g,synth_cells,4424
+pigfish_arb_112g,timed_endpoints,16941
+pigfish_arb_112g,wire_length_um,287441
 pigfish_arb_eco1,bench_cycles,12111
 pigfish_arb_eco1,bench_grants_per_slot,16
 pigfish_arb_eco1,bench_workload_end_ns,14985.1
