@@ -70,6 +70,14 @@ failed, and the copy was restored:
    model.patch left out:     fail run/test=settings: BENCH FAIL: 7 errors in settings, after: ERROR 12637.988 ns cycle 9943: cycle 9943: req_flush rose with no reset cause
    pll_model.patch left out: fail run/test=settings: BENCH FAIL: 3 errors in settings, after: ERROR 38867.630 ns cycle 32991: core clock period changed to 1.2040 ns with no settings transfer
 
+Outline and pins
+----------------
+
+With the released design built in the same checkout (``make handoff HANDOFF_GRADE=112g``, which builds it
+and writes the grade's hand-off views), the grade's LEF abstracts of both levels came out byte for byte
+equal to the released ones, and the die area and pin sections of both final DEFs equal. The picture of the
+grade's routed top is ``doc/layout_112g.png`` (``make 112g-picture``).
+
 Against release 1.2
 -------------------
 

@@ -26,7 +26,7 @@ GRADE_TOP_SDC := constraints/pigfish_arb_112g.sdc
 GRADE_MAKE = $(MAKE) BUILD=$(G) GRADE=112g PARTITION_SDC=$(GRADE_PARTITION_SDC) TOP_SDC=$(GRADE_TOP_SDC) \
   PARTITION_RTL="$(GRADE_PARTITION_RTL)" TOP_RTL="$(GRADE_TOP_RTL)" TOP_SIGNOFF_CONFIG=signoff/pigfish_arb_112g.toml
 
-.PHONY: 112g-partition-modes 112g-modes 112g-src 112g-partition-place 112g-partition 112g-top-synth 112g-top-place \
+.PHONY: 112g-partition-modes 112g-modes 112g-picture 112g-src 112g-partition-place 112g-partition 112g-top-synth 112g-top-place \
   112g-top 112g-views
 112g-src: $(G)/src/stamp
 112g-partition-place: 112g-src
@@ -43,6 +43,8 @@ GRADE_MAKE = $(MAKE) BUILD=$(G) GRADE=112g PARTITION_SDC=$(GRADE_PARTITION_SDC) 
 	$(GRADE_MAKE) -j3 input_scheduler-modes
 112g-modes: 112g-top
 	$(GRADE_MAKE) -j3 input_scheduler-modes top-modes
+112g-picture: 112g-top
+	$(GRADE_MAKE) layout-picture LAYOUT_IMAGE=doc/layout_112g.png
 112g-views: 112g-top
 	$(GRADE_MAKE) $(foreach m,func shift capture,$(G)/input_scheduler/views/input_scheduler_$(m).sdc)
 

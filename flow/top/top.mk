@@ -250,9 +250,11 @@ top-clean:
 	rm -rf $(T)/synth $(T)/stamps $(T)/logs $(T)/reports $(T)/views $(T)/*.odb $(T)/*.def $(T)/*.v $(T)/*.spef \
 	  $(T)/*.gds $(T)/*.lyt $(T)/*.sdc
 
-# the README's picture of the routed top, committed with this rule as its generator
+# the README's picture of the routed top, committed with this rule as its generator (the 112G grade's through
+# make 112g-picture)
+LAYOUT_IMAGE ?= doc/layout.png
 layout-picture: $(T)/final.def
-	DEF=$(T)/final.def IMAGE=doc/layout.png RESOLUTION=0.6 MACRO_LEFS="views/quadrant_pll.lef $(PARTITION_LEF)" \
+	DEF=$(T)/final.def IMAGE=$(LAYOUT_IMAGE) RESOLUTION=0.6 MACRO_LEFS="views/quadrant_pll.lef $(PARTITION_LEF)" \
 	  $(call picture,flow/top/picture.tcl,$(T)/logs/layout_picture.log)
 
 # worst slack of each sign-off mode by interface on the routed top
