@@ -133,9 +133,22 @@ The arrival check fails, as it did on the layout of release 1.2, though by far l
 On the layout of release 1.2 the same check found the worst register +8.5 ps late at SS and the mean 1.13
 ps later, and failed with 2,144 lines. The new sinks lie inside the released spread at every corner.
 
-The late registers are the port 0 intake's, on the leaves below the fanout net. The parasitics show the
-ECO's new wires beside those released clock wires (0.3 to 1.1 fF of coupling on the port 0 intake's
-leaves), which neither the tap nor the larger fanout buffer takes back. Two trials were dropped:
+The latest registers are the port 0 intake's. Their clock path, timed at SS on both layouts (capacitance
+in fF, then slew and delay in ps), gains its 3 ps in the gated tree behind the intake's cell clock gate,
+whose nets carry about 0.5 fF more each although no sink was added to them:
+
+.. code-block:: text
+
+                                      release 1.1               after ECO 1
+   clkbuf_leaf_0_clk/Y (BUFx6f)       8.92  23.45  24.95        9.27  24.22  25.27
+   u_cell_gate.u_gate/GCLK (ICGx1)    0.44  11.89  21.00        0.46  12.29  21.33
+   clkbuf_0__02567_/Y (BUFx4)         3.95  20.44  28.34        4.47  22.04  29.25
+   clkbuf_leaf_2__02567_/Y (BUFx4)    5.81  25.69  33.50        6.27  27.09  34.55
+   cell_handle[38]/CLK arrival              1390.66                   1393.69
+
+The added capacitance is coupling to the ECO's new wires, which run beside those released clock wires
+(0.3 to 1.1 fF on the port 0 intake's leaves in the parasitics); neither the tap nor the larger fanout
+buffer takes it back, since it lies below them. Two trials were dropped:
 
 - obstructions beside the released clock wires while the ECO's nets were routed, to keep new wires off
   their neighbouring tracks: every released arrival came out 5 to 11 ps later at TT and FF, far worse than
