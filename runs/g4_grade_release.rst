@@ -4,7 +4,8 @@ G4: release run of the 112G grade (release 1.3)
 ``make 112g-signoff GRADE_SIGNOFF_ARGS=--record`` in a clean checkout of commit c6a25df (the design of commit
 c77b3ce), with an empty build folder. It differs from run G3 only in the top's clock stage: each partition's
 clock pin is delayed to 207 ps below the spine registers' mean, the grade partition's mean insertion, where
-G3 used the released 200 ps. The partition's layout is that of G3.
+G3 used the released 200 ps. The partition's final DEF, netlist and parasitics came out byte for byte
+as in G3.
 
 What it read
 ------------
@@ -24,8 +25,8 @@ buffer less than in G3:
    u_sched_7/clk: 223.7 -> 334.2 ps with 4 buffers, spine mean 536.0 ps
 
 In flat timing of the routed levels the partitions' registers now lie from -2.7 to +22.0 ps of the spine's
-at SS and from -15.3 to +0.3 ps at FF (G3: +8.1 to +33.1 and -2.0 to +9.8). The top's layout flow then needed
-far fewer threshold swaps: 4.0% of its cells are SLVT against 12.1% in G3.
+at SS and from -15.3 to +0.3 ps at FF (G3: +8.1 to +33.1 and -2.0 to +9.8). 4.0% of the top's cells are
+SLVT, against 12.1% in G3.
 
 Sign-off
 --------
