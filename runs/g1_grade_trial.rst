@@ -63,6 +63,12 @@ the repair once it was no longer drawn to ``scan_en``. The top met the period wi
 ``func`` setup +58.7 ps (scan outputs) and hold +12.1 ps, the matcher loop and every register path over
 +800 ps.
 
+Static IR drop was not run on the trial. Scaled from the released top (VDD 1.29%, VSS 1.44% of the 1.6%
+share, run R4) by the clock ratio of 1.0588, since the drop follows the switching current, the grade's top
+would drop about 1.36% on VDD and 1.52% on VSS, inside the share but with VSS close to it; the partition's
+0.12% and 0.17% would scale to 0.13% and 0.18% of 0.4%. Run G4 measured 1.34% and 1.50% at the top and
+0.16% and 0.18% in the partition.
+
 Changes for the next run (G2), both in the grade's partition constraints: the scan pins have 20 ps outside on
 the hold side in every mode, re-derived from the top's flat timing and held there by the flat timing check;
 and the layout flow gives ``scan_en`` eight cycles for setup and no hold check, as at the top.

@@ -196,7 +196,8 @@ schedule, and the spine's own registers.
 
 The grade's partition has 1.8 um2 more cell area than release 1.2.1 in the same outline, within the
 allowance of about 32 um2 that a utilization within a point of 53% leaves. The top's VSS drop rises to
-1.50% of its 1.6% share, about as the trial estimate of run G1 expected (1.52%). The grade partition's
+1.50% of its 1.6% share, close to the 1.52% that the released drop scaled by the clock ratio gives (record
+G1). The grade partition's
 longer and wider clock tree (skew 26.7 ps) is within the 30 ps target.
 
 Closed and open
