@@ -439,3 +439,13 @@ and the fix.
      - 0
      - 273.94 x 342.36
      - G4: release run of the 112G grade (release 1.3)
+   * - R6
+     - both
+     - make signoff in a clean checkout of 76d4039, after releases 1.2.1 and 1.3: OPEN (mutants; levels), as R4; layouts byte for byte as release 1.1
+     - +15.8 and +75.3 (sign-off)
+     - 0
+     - +10.3 and +10.3 (sign-off)
+     - not read
+     - 0
+     - as R4
+     - R6: the released design rebuilt and signed off at the end of releases 1.2.1 and 1.3
