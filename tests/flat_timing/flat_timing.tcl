@@ -88,6 +88,39 @@ proc worst {pin property side} {
   }
 }
 
+# scan_en's ends: the worst setup and hold slack at every scan-flop select pin and at every clock gate's test
+# input, over both levels, with the number of pins that a timed path reaches; where the mode holds scan_en by
+# case analysis, none is reached
+foreach {group masters} {select_pins SDF* gate_test_inputs ICG*} {
+  set total 0
+  set timed 0
+  set setup_worst ""
+  set hold_worst ""
+  set setup_pin -
+  set hold_pin -
+  foreach cell [get_cells -hierarchical -quiet *] {
+    if {![string match $masters [get_property $cell ref_name]]} continue
+    set pin [get_pins -quiet [get_full_name $cell]/SE]
+    if {$pin eq ""} continue
+    incr total
+    set setup [worst $pin slack max]
+    set hold [worst $pin slack min]
+    if {![llength $setup] && ![llength $hold]} continue
+    incr timed
+    foreach side {setup hold} {
+      set values [set $side]
+      if {![llength $values]} continue
+      set value [tcl::mathfunc::min {*}$values]
+      if {[set ${side}_worst] eq "" || $value < [set ${side}_worst]} {
+        set ${side}_worst $value
+        set ${side}_pin [get_full_name $pin]
+      }
+    }
+  }
+  record scan_en_$group $total $timed [expr {$setup_worst eq "" ? "-" : $setup_worst}] $setup_pin \
+    [expr {$hold_worst eq "" ? "-" : $hold_worst}] $hold_pin
+}
+
 # mean clock arrival, midway between early and late, at the rising-edge registers of each partition and of the
 # spine; memories and clock gates are no sinks of the tree
 set sums [dict create]

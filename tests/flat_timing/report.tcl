@@ -1,6 +1,8 @@
 # report.tcl OUT SOURCE RUN...: one report over the runs (MODE_CORNER folders under OUT), exit 1 on any miss
 lassign $argv out source
 set runs [lrange $argv 2 end]
+# FLAT_SCAN_EN=timed: constraints that time scan_en in shift mode, as revision B0's do
+set scan_en_timed [expr {[info exists ::env(FLAT_SCAN_EN)] && $::env(FLAT_SCAN_EN) eq "timed"}]
 
 set lines {}
 set misses {}
@@ -29,11 +31,14 @@ foreach run $runs {
   # whole design
   set summary [dict create]
   set means {}
+  set scan_en_ends {}
   set channel [open $folder/summary.txt]
   while {[gets $channel line] >= 0} {
     set fields [split $line \t]
     if {[lindex $fields 0] eq "mean_arrival"} {
       lappend means [lindex $fields 1] [lindex $fields 2]
+    } elseif {[string match scan_en_* [lindex $fields 0]]} {
+      lappend scan_en_ends [lrange $fields 0 end]
     } else {
       dict set summary [lindex $fields 0] [lindex $fields 1]
     }
@@ -48,6 +53,27 @@ foreach run $runs {
     }
   }
   say "             mean clock arrival (ps): [join [lmap {owner value} $means {format "%s %s" $owner $value}] {, }]"
+  # scan_en's ends; with --scan-en-timed, shift must reach every one of them with a timed path
+  if {[llength $scan_en_ends] != 2} {
+    miss "$run: no count of scan_en's ends in $folder/summary.txt"
+  }
+  foreach row $scan_en_ends {
+    lassign $row name total timed setup setup_pin hold hold_pin
+    set group [string map {scan_en_select_pins "scan-flop select pins" scan_en_gate_test_inputs "clock-gate test inputs"} $name]
+    if {$timed == 0} {
+      say [format "             scan_en to %d %s: none timed" $total $group]
+    } else {
+      say [format "             scan_en to %d %s: %d timed, worst setup %s ps at %s, worst hold %s ps at %s" $total $group \
+        $timed [number $setup] $setup_pin [number $hold] $hold_pin]
+    }
+    if {$::scan_en_timed && [string match shift_* $run]} {
+      if {$total == 0} {
+        miss "$run: no $group found"
+      } elseif {$timed < $total} {
+        miss "$run: scan_en reaches [expr {$total - $timed}] of $total $group without a timed path"
+      }
+    }
+  }
   if {[dict get $summary unannotated_loaded_drivers] > 0} {
     miss "$run: [dict get $summary unannotated_loaded_drivers] loaded nets without parasitics"
   }

@@ -1,6 +1,8 @@
 #!/bin/bash
 # usage: tests/flat_timing/run.sh [--self-test] [--top-def LAYOUT.def] [--partition DIR] [--top DIR] [--out DIR]
-#          [--partition-sdc FILE] [--top-sdc FILE]
+#          [--partition-sdc FILE] [--top-sdc FILE] [--scan-en-timed] [--runs "MODE_CORNER ..."]
+# --scan-en-timed: the constraints time scan_en in shift mode (revision B0), and a scan-flop select pin or a clock
+# gate's test input that shift leaves untimed is a miss
 set -u
 cd "$(dirname "$0")/../.."
 here=tests/flat_timing
@@ -12,6 +14,8 @@ partition_folder=build/input_scheduler
 top_folder=build/pigfish_arb
 partition_sdc=constraints/input_scheduler.sdc
 top_sdc=constraints/pigfish_arb.sdc
+export FLAT_SCAN_EN=held
+only_runs=""
 while [ $# -gt 0 ]; do
   case $1 in
     --self-test) expect=fail; bad_case=tests/cases/flat_timing_budget_cut.tcl ;;
@@ -21,8 +25,10 @@ while [ $# -gt 0 ]; do
     --out) out=$2; shift ;;
     --partition-sdc) partition_sdc=$2; shift ;;
     --top-sdc) top_sdc=$2; shift ;;
+    --scan-en-timed) FLAT_SCAN_EN=timed ;;
+    --runs) only_runs=$2; shift ;;
     *) echo "usage: $0 [--self-test] [--top-def LAYOUT.def] [--partition DIR] [--top DIR] [--out DIR]" \
-         "[--partition-sdc FILE] [--top-sdc FILE]"; exit 2 ;;
+         "[--partition-sdc FILE] [--top-sdc FILE] [--scan-en-timed] [--runs \"MODE_CORNER ...\"]"; exit 2 ;;
   esac
   shift
 done
@@ -50,6 +56,9 @@ fail() {
 # one session for each mode and corner; the self-test runs one, with a budget cut, in a folder of its own
 runs="func_slow func_fast shift_slow shift_fast capture_slow capture_fast"
 results=$out
+if [ -n "$only_runs" ]; then
+  runs=$only_runs
+fi
 if [ $expect = fail ]; then
   runs="func_slow"
   results=$out/self_test

@@ -3,12 +3,15 @@
 #        tests/scan_shift/run.sh [--self-test] TOP.v|TOP_FOLDER PARTITION.v|PARTITION_FOLDER
 #        tests/scan_shift/run.sh --capture [--self-test] TOP.v|TOP_FOLDER PARTITION.v|PARTITION_FOLDER
 set -u
+#        --out ROOT puts the results under ROOT in place of build (for runs side by side)
 expect=pass
 mode=shift
-while [ "${1:-}" = --self-test ] || [ "${1:-}" = --capture ]; do
+out_root=build
+while [ "${1:-}" = --self-test ] || [ "${1:-}" = --capture ] || [ "${1:-}" = --out ]; do
   case $1 in
     --self-test) expect=fail ;;
     --capture) mode=capture ;;
+    --out) [ $# -ge 2 ] || { echo "usage: $0 --out needs a folder"; exit 1; }; out_root=$2; shift ;;
   esac
   shift
 done
@@ -54,7 +57,7 @@ fi
 
 cd "$(dirname "$0")/../.."
 here=tests/scan_shift
-out=build/scan_$mode/$top
+out=$out_root/scan_$mode/$top
 [ $expect = fail ] && out=$out-self-test
 platform=$FLOW_HOME/platforms/asap7
 start=$(date +%s)
