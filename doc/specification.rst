@@ -1500,3 +1500,88 @@ arrival, where the released top uses 200 ps. The top's last repair keeps
 24 ps of hold at FF, where the released top keeps 12 ps, because flat timing
 counts the bus ports' budgets from the mean arrival of the whole block, which
 in the grade lies apart from the spine's own.
+
+Revision B0
+-----------
+
+Releases 1.0 to 1.2.1 are revision A: the layout of release 1.1, and ECO 1
+made on that database for the parts already built. Revision B0 takes ECO 1's
+function into a layout that the flow builds in full from RTL, with no hand
+edit and no functional ECO stage, so that later changes start from a database
+that ``make`` rebuilds. From release 1.4 it is the design of record.
+
+- Function: that of release 1.2.1 (section ECO 1: buffer limit per port). Its
+  sources are the released RTL, reference model and testbench with ECO 1's
+  patches, applied to a copy as for ECO 1. The 112G grade's settings bound is
+  not in B0: an 830 MHz part keeps 16N at most 85M, since it cannot be set
+  above the clock that it is signed off at.
+- Layout: the released partition outline of 101.952 x 78.570 um (given to the
+  floorplan, as in the grade), pins, memories, PLL, power grid and layers, so
+  that B0's abstracts are the released ones and B0 drops into the same chip
+  floorplan. ECO 1's 24 registers per partition are placed, clocked and
+  stitched by the flow's own stages, and the top's routed-database repair
+  and clock threshold stages run as in revision A.
+- Limits: those of the released design (830.078 MHz, 1.205 ns at SS with 5%
+  OCV and 36 ps, hold at FF with 8 ps, the port budgets of section Timing
+  budgets and the die-area goals of 8,030 and 94,000 um2).
+- Constraints: the released ones with ``scan_en`` timed in ``shift``, below.
+
+Every signed-off mode of revision A and of the grade holds ``scan_en`` by
+case analysis (1 in ``shift``, 0 in ``func`` and ``capture``). Its path to the
+19,554 scan-flop select pins and to the clock gates' test input
+(``scan_en & test_mode``) is then timed in no signed-off mode, so a ``scan_en``
+tree that settled after the capture edge would go unseen. In revision B0,
+``shift`` holds ``test_mode`` high and leaves ``scan_en`` free:
+
+.. list-table:: Test modes of revision B0
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Timed
+   * - ``func``
+     - 0
+     - 0
+     - as released
+   * - ``shift``
+     - 1
+     - free
+     - as released, and ``scan_en`` from its port to every select pin and
+       every clock gate's test input against ``scan_clk``, with the shift
+       budgets: 3 ns outside at the top's port, 3.4 ns at a partition's
+   * - ``capture``
+     - 1
+     - 0
+     - as released
+
+Both edges of ``scan_en`` are timed in ``shift``, so the change from shift to
+capture and back is checked for setup and hold at SS and FF, at both levels
+and in flat timing across them. With ``scan_en`` free, ``shift`` also times
+every functional path into a scan flop under ``scan_clk``, which ``capture``
+already times.
+
+The top's layout flow times ``scan_en`` as it times the scan pins: 600 ps
+outside, against the core clock, with a hold check. Revision A's flow gave it
+eight core cycles and no hold check (section Test modes and scan), and with
+that exception its buffer tree took up to 543 ps at SS from the top's port to
+a partition pin, 143 ps over the 400 ps that a partition's shift budget allows
+in the top (run B1). With 600 ps outside, the tree has about 240 ps to reach
+each partition, as the scan inputs have, and the hold of its spine select pins
+is repaired. The partition's flow is as released: it already times
+``scan_en`` as an input with the 840 ps budget of its scan pins and a 50 ps
+hold budget. Revision B0 has no timing exception from ``scan_en`` at either
+level.
+
+.. list-table:: Timing exceptions of revision B0's top
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Paths
+     - Modes
+     - Reason
+   * - From ``rst_n``, from ``u_pll/lock``, and between the core clock and
+       ``ref_clk``
+     - all
+     - as released (section Test modes and scan)

@@ -27,8 +27,8 @@ $(P)/%: export MACRO_STRAP_PITCH := 0.96
 $(P)/%: export MACRO_STRAP_CELLS := fakeregfile_32x46
 FLOORPLAN_SETTINGS := CORE_UTILIZATION CELL_GROWTH ASPECT_WIDTH ASPECT_HEIGHT MACRO_HALO ROW_MIN_WIDTH TAP_DISTANCE \
   CHANNEL_NETS_PER_UM PIN_LAYER STRAP_WIDTH STRAP_PITCH MACRO_STRAP_PITCH MACRO_STRAP_CELLS
-ifeq ($(GRADE),112g)
-# the 112G grade keeps the released outline, so that it drops into the same chip floorplan
+# the 112G grade and revision B0 keep the released outline, so that they drop into the same chip floorplan
+ifneq ($(filter 112g,$(GRADE))$(filter b0,$(REVISION)),)
 $(P)/%: export DIE_SIZE := 101.952 78.570
 FLOORPLAN_SETTINGS += DIE_SIZE
 endif

@@ -93,6 +93,14 @@ $(T)/%: export ECO_HOLD_MARGIN := 24
 $(T)/%: export BLOCK_INSERTION := 207
 endif
 
+ifeq ($(REVISION),b0)
+# revision B0's top tree came out deeper than revision A's (spine mean 535.5 ps at SS against 437.7), and at FF
+# its partitions' registers lie 10 to 23 ps before the spine's; flat timing counts the bus ports' budgets from
+# the mean arrival of the whole block, about 11 ps before the spine's own, and found bus_in hold at -2.2 ps
+# after a last repair to 12 ps (run B2), so B0 repairs to 24 ps as the grade does
+$(T)/%: export ECO_HOLD_MARGIN := 24
+endif
+
 # the leaf buffers of the earliest registers at FF go to the regular threshold, at most this many
 $(T)/%: export CLOCK_VT_MAX_SWAPS := 8
 
