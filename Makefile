@@ -37,6 +37,7 @@ include flow/partition/partition.mk
 -include flow/top/top.mk
 include flow/eco/buffer_limit.mk
 include flow/grade/112g.mk
+include flow/b0/b0.mk
 
 # constraints of each mode as the timer holds them on the final partition
 $(BUILD)/input_scheduler/views/input_scheduler_%.sdc: $(BUILD)/input_scheduler/10_final.odb flow/common/write_sdc.tcl
@@ -45,23 +46,24 @@ $(BUILD)/input_scheduler/views/input_scheduler_%.sdc: $(BUILD)/input_scheduler/1
 
 # hand-off views of both levels, with the PLL's: GDS, abstract, timing views, netlist, parasitics and constraints.
 # The kit has one set of extraction rules, so each level has one extraction, which serves every corner.
+# make handoff hands over revision B0, the design of record; HANDOFF_REVISION=a revision A as released (1.1),
+# HANDOFF_ECO=eco1 revision A after ECO 1, and HANDOFF_GRADE=112g the 112G grade with its PLL model
 HANDOFF := $(BUILD)/handoff
 HANDOFF_PARTITION := $(foreach f,final.gds final.v final.spef views/input_scheduler.lef \
   $(foreach c,ss tt ff,views/input_scheduler_$(c).lib) $(foreach m,func shift capture,views/input_scheduler_$(m).sdc),$(BUILD)/input_scheduler/$(f))
 PLL_MODEL := models/quadrant_pll_pkg.sv models/quadrant_pll_model.sv
-# make handoff HANDOFF_ECO=eco1 hands over the design after ECO 1 instead of the released one, and
-# make handoff HANDOFF_GRADE=112g the 112G grade with its PLL model
+HANDOFF_REVISION := b0
 HANDOFF_ECO :=
 HANDOFF_GRADE :=
-HANDOFF_FROM := $(or $(HANDOFF_ECO),$(HANDOFF_GRADE))
+HANDOFF_FROM := $(or $(HANDOFF_ECO),$(HANDOFF_GRADE),$(filter b0,$(HANDOFF_REVISION)))
 HANDOFF_PLL_MODEL := $(if $(HANDOFF_GRADE),$(addprefix $(BUILD)/$(HANDOFF_GRADE)/src/,$(PLL_MODEL)),$(PLL_MODEL))
+HANDOFF_FOLDER := $(BUILD)/$(if $(HANDOFF_FROM),$(HANDOFF_FROM)/)
 .PHONY: handoff
-handoff: input_scheduler-finish input_scheduler-views $(HANDOFF_PARTITION)
-	$(MAKE) top-finish
-	$(if $(HANDOFF_FROM),$(MAKE) $(HANDOFF_FROM)-views)
+handoff:
+	$(if $(HANDOFF_FROM),$(MAKE) $(HANDOFF_FROM)-views,$(MAKE) input_scheduler-finish input_scheduler-views $(HANDOFF_PARTITION) top-finish)
 	rm -rf $(HANDOFF)
 	for level in input_scheduler pigfish_arb; do \
-	  folder=$(BUILD)/$(if $(HANDOFF_FROM),$(HANDOFF_FROM)/)$$level; mkdir -p $(HANDOFF)/$$level; \
+	  folder=$(HANDOFF_FOLDER)$$level; mkdir -p $(HANDOFF)/$$level; \
 	  cp $$folder/final.gds $(HANDOFF)/$$level/$$level.gds; \
 	  cp $$folder/final.v $(HANDOFF)/$$level/$$level.v; \
 	  cp $$folder/final.spef $(HANDOFF)/$$level/$$level.spef; \
@@ -69,26 +71,31 @@ handoff: input_scheduler-finish input_scheduler-views $(HANDOFF_PARTITION)
 	done
 	mkdir -p $(HANDOFF)/quadrant_pll
 	cp views/quadrant_pll.lef views/quadrant_pll_*.lib $(HANDOFF_PLL_MODEL) $(HANDOFF)/quadrant_pll/
-	python3 flow/top/pll_budgets.py $(BUILD)/pigfish_arb/reports/bumps.tsv $(PLL_HALO_UM) $(HANDOFF)/quadrant_pll/budgets.txt
+	python3 flow/top/pll_budgets.py $(HANDOFF_FOLDER)pigfish_arb/reports/bumps.tsv $(PLL_HALO_UM) $(HANDOFF)/quadrant_pll/budgets.txt
 	commit="$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with local changes')"; \
-	  cd $(HANDOFF) && { echo "# hand-off views of commit $$commit"; \
+	  cd $(HANDOFF) && { echo "# hand-off views of $(or $(HANDOFF_FROM),revision A) at commit $$commit"; \
 	  find . -type f ! -name manifest.txt | sort | xargs sha256sum; } > manifest.txt
 	cat $(HANDOFF)/manifest.txt
 
-# every level rebuilt from nothing to GDS, partition first, then the sign-off command at both levels and the
-# project's own checks; a build that fails stops it, a check that fails is counted and the rest still run
+# sign-off jobs of each run of the sign-off command; empty leaves the command its own default
+SIGNOFF_JOBS :=
+SIGNOFF_J := $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+
+# revision A (releases 1.0 and 1.1): every level rebuilt from nothing to GDS, partition first, then the sign-off
+# command at both levels and the project's own checks; a build that fails stops it, a check that fails is counted
+# and the rest still run
 SIGNOFF_LOG := $(BUILD)/signoff-all
-.PHONY: signoff
-signoff:
+.PHONY: a-signoff
+a-signoff:
 	$(MAKE) input_scheduler-clean top-clean
-	$(MAKE) handoff top-chains
+	$(MAKE) input_scheduler-finish input_scheduler-views $(HANDOFF_PARTITION) top-finish top-chains
 	mkdir -p $(SIGNOFF_LOG)
 	failed=""; \
 	check() { name=$$1; shift; echo "== $$name"; if "$$@" > $(SIGNOFF_LOG)/$$name.log 2>&1; then echo "ok $$name"; \
 	  else failed="$$failed $$name"; echo "FAILED $$name"; tail -5 $(SIGNOFF_LOG)/$$name.log; fi; }; \
 	check power-sources $(MAKE) top-power-check; \
-	check signoff-input_scheduler signoff run signoff/input_scheduler.toml; \
-	check signoff-pigfish_arb signoff run signoff/pigfish_arb.toml; \
+	check signoff-input_scheduler signoff run signoff/input_scheduler.toml $(SIGNOFF_J); \
+	check signoff-pigfish_arb signoff run signoff/pigfish_arb.toml $(SIGNOFF_J); \
 	check four-state bash tests/four_state/run.sh; \
 	check random-starts bash tests/random_starts/run.sh; \
 	check scan-shift-input_scheduler bash tests/scan_shift/run.sh $(BUILD)/input_scheduler/final.def input_scheduler; \
@@ -106,16 +113,40 @@ signoff:
 	check targets python3 tests/targets/check.py; \
 	echo "failed:$${failed:- none}"; [ -z "$$failed" ]
 
-# the release bars at both levels on the layouts that make signoff built, where an open item fails
+# every released design rebuilt from an empty folder and signed off, each in its own build folder: revision A
+# with ECO 1 on its database (releases 1.0 to 1.2.1), the 112G grade (1.3) and revision B0 (1.4). The three run
+# side by side, ECO 1 after revision A, whose database it patches; each ends with its own checks' summary, and
+# the last lines give one verdict per configuration and each design's failed own checks
+DESIGNS_LOG := $(BUILD)/signoff-designs
+# cores for each sign-off run while three designs run side by side
+DESIGN_JOBS := 5
+SIGNOFF_CONFIGS := input_scheduler:signoff-all pigfish_arb:signoff-all input_scheduler_eco1:eco1/signoff-all \
+  pigfish_arb_eco1:eco1/signoff-all input_scheduler_112g:112g/signoff-all pigfish_arb_112g:112g/signoff-all \
+  input_scheduler_b0:b0/signoff-all pigfish_arb_b0:b0/signoff-all
+.PHONY: signoff
+signoff:
+	rm -rf $(E) $(G) $(B0) $(DESIGNS_LOG) $(BUILD)/signoff
+	mkdir -p $(DESIGNS_LOG)
+	$(MAKE) $(PLL_VIEWS)
+	{ $(MAKE) a-signoff SIGNOFF_JOBS=$(DESIGN_JOBS) > $(DESIGNS_LOG)/revision_a.log 2>&1; \
+	  echo $$? > $(DESIGNS_LOG)/revision_a.status; \
+	  $(MAKE) eco1-signoff SIGNOFF_JOBS=$(DESIGN_JOBS) > $(DESIGNS_LOG)/eco1.log 2>&1; echo $$? > $(DESIGNS_LOG)/eco1.status; } & \
+	{ $(MAKE) 112g-signoff SIGNOFF_JOBS=$(DESIGN_JOBS) > $(DESIGNS_LOG)/112g.log 2>&1; echo $$? > $(DESIGNS_LOG)/112g.status; } & \
+	{ $(MAKE) b0-signoff SIGNOFF_JOBS=$(DESIGN_JOBS) > $(DESIGNS_LOG)/b0.log 2>&1; echo $$? > $(DESIGNS_LOG)/b0.status; } & \
+	wait
+	python3 flow/common/signoff_summary.py $(BUILD) $(DESIGNS_LOG) $(SIGNOFF_CONFIGS)
+
+# the release bars on each configuration that make signoff built, where an open item fails; up to four at once
 RELEASE_LOG := $(BUILD)/release
+RELEASE_CONFIGS := input_scheduler pigfish_arb input_scheduler_eco1 pigfish_arb_eco1 input_scheduler_112g \
+  pigfish_arb_112g input_scheduler_b0 pigfish_arb_b0
 .PHONY: release
 release:
+	rm -rf $(RELEASE_LOG)
 	mkdir -p $(RELEASE_LOG)
-	for design in input_scheduler pigfish_arb; do \
-	  signoff run signoff/$$design.toml --release -j 7 --out $(RELEASE_LOG)/$$design > $(RELEASE_LOG)/$$design.log 2>&1 & \
-	done; wait
-	tail -n 3 $(RELEASE_LOG)/input_scheduler.log $(RELEASE_LOG)/pigfish_arb.log
-	grep -q "SIGNOFF PASS" $(RELEASE_LOG)/input_scheduler.log && grep -q "SIGNOFF PASS" $(RELEASE_LOG)/pigfish_arb.log
+	printf '%s\n' $(RELEASE_CONFIGS) | xargs -P 4 -I NAME sh -c \
+	  'signoff run signoff/NAME.toml --release -j 4 --out $(RELEASE_LOG)/NAME > $(RELEASE_LOG)/NAME.log 2>&1; true'
+	python3 flow/common/signoff_summary.py --release $(BUILD) $(RELEASE_LOG) $(RELEASE_CONFIGS)
 
 # pictures of a stage's DEF: make picture DEF=... PNG=...
 picture:

@@ -166,7 +166,7 @@ $(ET)/reports/scan_chains_all.txt: $(EP)/13_final.odb $(T)/reports/scan_chains.t
 	tail -1 $@
 
 # the ECO on the released layouts, then the sign-off command on both ECO configurations and the project's own
-# checks on the patched design; like make signoff, a failed check is counted and the rest still run
+# checks on the patched design; like make a-signoff, a failed check is counted and the rest still run
 ECO_LOG := $(E)/signoff-all
 # make eco1-signoff ECO_SIGNOFF_ARGS=--record writes the ECO's figures to runs/signoff.csv
 ECO_SIGNOFF_ARGS :=
@@ -181,12 +181,12 @@ eco1-signoff:
 	  else failed="$$failed $$name"; echo "FAILED $$name"; tail -5 $(ECO_LOG)/$$name.log; fi; }; \
 	check clock-arrivals bash tests/clock_arrivals/run.sh --reference $(P) --layout $(EP) --out $(E)/clock_arrivals; \
 	check clock-arrivals-damaged bash tests/clock_arrivals/run.sh --self-test --reference $(P) --out $(E)/clock_arrivals; \
-	check signoff-input_scheduler_eco1 signoff run signoff/input_scheduler_eco1.toml $(ECO_SIGNOFF_ARGS); \
-	check signoff-pigfish_arb_eco1 signoff run signoff/pigfish_arb_eco1.toml $(ECO_SIGNOFF_ARGS); \
-	check scan-shift-input_scheduler bash tests/scan_shift/run.sh $(EP)/final.def input_scheduler; \
-	check scan-shift-pigfish_arb bash tests/scan_shift/run.sh $(ET) $(EP); \
-	check scan-capture bash tests/scan_shift/run.sh --capture $(ET) $(EP); \
-	check scan-capture-damaged bash tests/scan_shift/run.sh --capture --self-test $(ET) $(EP); \
+	check signoff-input_scheduler_eco1 signoff run signoff/input_scheduler_eco1.toml $(ECO_SIGNOFF_ARGS) $(SIGNOFF_J); \
+	check signoff-pigfish_arb_eco1 signoff run signoff/pigfish_arb_eco1.toml $(ECO_SIGNOFF_ARGS) $(SIGNOFF_J); \
+	check scan-shift-input_scheduler bash tests/scan_shift/run.sh --out $(E) $(EP)/final.def input_scheduler; \
+	check scan-shift-pigfish_arb bash tests/scan_shift/run.sh --out $(E) $(ET) $(EP); \
+	check scan-capture bash tests/scan_shift/run.sh --out $(E) --capture $(ET) $(EP); \
+	check scan-capture-damaged bash tests/scan_shift/run.sh --out $(E) --capture --self-test $(ET) $(EP); \
 	check flat-timing bash tests/flat_timing/run.sh --partition $(EP) --top $(ET) --out $(E)/flat_timing; \
 	check view-check bash tests/view_check/run.sh --partition $(EP) --top $(ET) --out $(E)/view_check; \
 	check view-check-tt bash tests/view_check/run.sh --corner tt --partition $(EP) --top $(ET) --out $(E)/view_check; \

@@ -49,7 +49,7 @@ GRADE_MAKE = $(MAKE) BUILD=$(G) GRADE=112g PARTITION_SDC=$(GRADE_PARTITION_SDC) 
 	$(GRADE_MAKE) $(foreach m,func shift capture,$(G)/input_scheduler/views/input_scheduler_$(m).sdc)
 
 # both levels of the grade from synthesis to GDS, the sign-off command on both grade configurations and the
-# project's own checks with the grade's files; like make signoff, a failed check is counted and the rest run
+# project's own checks with the grade's files; like make a-signoff, a failed check is counted and the rest run
 GRADE_LOG := $(G)/signoff-all
 # make 112g-signoff GRADE_SIGNOFF_ARGS=--record writes the grade's figures to runs/signoff.csv
 GRADE_SIGNOFF_ARGS :=
@@ -63,16 +63,16 @@ GRADE_CHECK_SDC := --partition-sdc $(GRADE_PARTITION_SDC) --top-sdc $(GRADE_TOP_
 	check() { name=$$1; shift; echo "== $$name"; if "$$@" > $(GRADE_LOG)/$$name.log 2>&1; then echo "ok $$name"; \
 	  else failed="$$failed $$name"; echo "FAILED $$name"; tail -5 $(GRADE_LOG)/$$name.log; fi; }; \
 	check power-sources $(GRADE_MAKE) top-power-check; \
-	check signoff-input_scheduler_112g signoff run signoff/input_scheduler_112g.toml $(GRADE_SIGNOFF_ARGS); \
-	check signoff-pigfish_arb_112g signoff run signoff/pigfish_arb_112g.toml $(GRADE_SIGNOFF_ARGS); \
+	check signoff-input_scheduler_112g signoff run signoff/input_scheduler_112g.toml $(GRADE_SIGNOFF_ARGS) $(SIGNOFF_J); \
+	check signoff-pigfish_arb_112g signoff run signoff/pigfish_arb_112g.toml $(GRADE_SIGNOFF_ARGS) $(SIGNOFF_J); \
 	check four-state bash tests/four_state/run.sh --design $(GRADE_DIR)/pigfish_arb.json --models $(G)/src/models \
 	  --out $(G)/four_state; \
 	check random-starts bash tests/random_starts/run.sh --partition-design $(GRADE_DIR)/input_scheduler.json \
 	  --top-design $(GRADE_DIR)/pigfish_arb.json --out $(G)/random_starts $(G)/pigfish_arb; \
-	check scan-shift-input_scheduler bash tests/scan_shift/run.sh $(G)/input_scheduler/final.def input_scheduler; \
-	check scan-shift-pigfish_arb bash tests/scan_shift/run.sh $(G)/pigfish_arb $(G)/input_scheduler; \
-	check scan-capture bash tests/scan_shift/run.sh --capture $(G)/pigfish_arb $(G)/input_scheduler; \
-	check scan-capture-damaged bash tests/scan_shift/run.sh --capture --self-test $(G)/pigfish_arb $(G)/input_scheduler; \
+	check scan-shift-input_scheduler bash tests/scan_shift/run.sh --out $(G) $(G)/input_scheduler/final.def input_scheduler; \
+	check scan-shift-pigfish_arb bash tests/scan_shift/run.sh --out $(G) $(G)/pigfish_arb $(G)/input_scheduler; \
+	check scan-capture bash tests/scan_shift/run.sh --out $(G) --capture $(G)/pigfish_arb $(G)/input_scheduler; \
+	check scan-capture-damaged bash tests/scan_shift/run.sh --out $(G) --capture --self-test $(G)/pigfish_arb $(G)/input_scheduler; \
 	check flat-timing bash tests/flat_timing/run.sh $(GRADE_CHECK_FOLDERS) $(GRADE_CHECK_SDC) --out $(G)/flat_timing; \
 	check view-check bash tests/view_check/run.sh $(GRADE_CHECK_FOLDERS) $(GRADE_CHECK_SDC) --out $(G)/view_check; \
 	check view-check-tt bash tests/view_check/run.sh --corner tt $(GRADE_CHECK_FOLDERS) $(GRADE_CHECK_SDC) \
