@@ -1,7 +1,7 @@
 #!/bin/bash
 # checks run on every landing: sources, bench and mutants at both levels, the benches of ECO 1 and of the 112G
 # grade, the partition through placement with its floorplan check, equivalence of that netlist, and early
-# sign-off of both levels, released and of the grade
+# sign-off of both levels, released, of the grade and of revision B0
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -76,6 +76,14 @@ step place-partition-112g make 112g-partition-place
 step early-partition-112g signoff run signoff/input_scheduler_112g.toml --early build/112g/input_scheduler/6_placed.def --out build/ci/early-input_scheduler_112g
 step synth-top-112g make 112g-top-synth
 step early-top-112g signoff run signoff/pigfish_arb_112g.toml --early build/112g/pigfish_arb/1_synth.v --out build/ci/early-pigfish_arb_112g
+
+# revision B0's partition through placement and its top's synthesis, and their constraints and taps, scan_en
+# free in shift
+step b0-source make b0-src
+step place-partition-b0 make b0-partition-place
+step early-partition-b0 signoff run signoff/input_scheduler_b0.toml --early build/b0/input_scheduler/6_placed.def --out build/ci/early-input_scheduler_b0
+step synth-top-b0 make b0-top-synth
+step early-top-b0 signoff run signoff/pigfish_arb_b0.toml --early build/b0/pigfish_arb/1_synth.v --out build/ci/early-pigfish_arb_b0
 
 echo "failed:$failures"
 echo "$passed passed, $failed failed"
