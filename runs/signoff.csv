@@ -31,6 +31,22 @@ input_scheduler_112g,setup_slack_ns,0.014403
 input_scheduler_112g,synth_cells,11702
 input_scheduler_112g,timed_endpoints,15540
 input_scheduler_112g,wire_length_um,104197
+input_scheduler_b0,bench_cycles,12111
+input_scheduler_b0,bench_grants_per_slot,16
+input_scheduler_b0,bench_workload_end_ns,14985.1
+input_scheduler_b0,bench_workload_start_ns,7279.5
+input_scheduler_b0,cell_area_um2,2030.73
+input_scheduler_b0,core_area_um2,7658.12
+input_scheduler_b0,die_area_um2,8010.37
+input_scheduler_b0,excepted_endpoints,0
+input_scheduler_b0,exceptions,4
+input_scheduler_b0,hold_slack_ns,0.007283
+input_scheduler_b0,period_ns,1.205
+input_scheduler_b0,power_mw,31.9935
+input_scheduler_b0,setup_slack_ns,0.022519
+input_scheduler_b0,synth_cells,11825
+input_scheduler_b0,timed_endpoints,17850
+input_scheduler_b0,wire_length_um,96553.8
 input_scheduler_eco1,bench_cycles,12111
 input_scheduler_eco1,bench_grants_per_slot,16
 input_scheduler_eco1,bench_workload_end_ns,14985.1
@@ -81,6 +97,23 @@ pigfish_arb_112g,setup_slack_ns,0.053415
 pigfish_arb_112g,synth_cells,4424
 pigfish_arb_112g,timed_endpoints,16941
 pigfish_arb_112g,wire_length_um,287441
+pigfish_arb_b0,bench_cycles,12111
+pigfish_arb_b0,bench_grants_per_slot,16
+pigfish_arb_b0,bench_workload_end_ns,14985.1
+pigfish_arb_b0,bench_workload_start_ns,7279.5
+pigfish_arb_b0,cell_area_um2,1230.71
+pigfish_arb_b0,core_area_um2,93122.3
+pigfish_arb_b0,die_area_um2,93786.8
+pigfish_arb_b0,excepted_endpoints,120
+pigfish_arb_b0,exceptions,13
+pigfish_arb_b0,hold_slack_ns,0.020457
+pigfish_arb_b0,max_delays_ns,1.205
+pigfish_arb_b0,period_ns,6.4
+pigfish_arb_b0,power_mw,266.465
+pigfish_arb_b0,setup_slack_ns,0.048973
+pigfish_arb_b0,synth_cells,4398
+pigfish_arb_b0,timed_endpoints,18407
+pigfish_arb_b0,wire_length_um,287961
 pigfish_arb_eco1,bench_cycles,12111
 pigfish_arb_eco1,bench_grants_per_slot,16
 pigfish_arb_eco1,bench_workload_end_ns,14985.1

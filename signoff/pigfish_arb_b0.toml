@@ -53,7 +53,8 @@ reason = "scan flops are swapped in and stitched by location after synthesis"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func", "capture"]
+# with scan_en free in shift, the crossing check follows the functional paths there too
+modes = ["func", "shift", "capture"]
 reason = "asynchronous assertion, released through one synchroniser per clock; test mode bypasses neither synchroniser"
 
 [[crossing]]
