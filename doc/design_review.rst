@@ -7,8 +7,9 @@ of the plan added the cases R2-1 to R2-5, which were fixed in the same way.
 Test-mode entry and exit, which neither review examined, have row TM. The
 changes after release 1.0, scan capture (release 1.1) and the buffer limit per
 port of ECO 1 (release 1.2), were reviewed the same way, cases E1-1 to E1-5,
-as were the clock balance of ECO 1 (release 1.2.1, case G-3) and the 112G
-grade (release 1.3, cases G-1 and G-2).
+as were the clock balance of ECO 1 (release 1.2.1, case G-3), the 112G
+grade (release 1.3, cases G-1 and G-2) and the releases as landed before
+revision B0 (release 1.4, cases H-1 and H-2).
 ECO 1 was then built with the limit kept as the headroom limit - use and written
 one cycle after its decode (the specification, section ECO 1), which the rows
 take into account.
@@ -315,6 +316,37 @@ Testbench runs are named by their plusargs. Every testbench run compares each
        still fails after the fix, by up to 3.2 ps, because the new wires
        couple onto released clock nets, and is listed as a miss. The ECO's
        sign-off with its goals unchanged (run E2).
+   * - H-1
+     - Every signed-off mode of releases 1.0 to 1.3 sets ``scan_en`` by case
+       analysis (1 in ``shift``, 0 in ``func`` and ``capture``), so its path
+       from the port to the 19,554 scan-flop select pins and the 192 clock
+       gates' test inputs is timed in no mode, at no level and not in flat
+       timing. A tree that settled after the capture edge would go unseen.
+     - medium
+     - From revision B0, ``shift`` holds only ``test_mode`` and leaves
+       ``scan_en`` free, timed against ``scan_clk`` with the shift budgets
+       at SS and FF, and the top's layout flow times ``scan_en`` like the
+       scan pins (600 ps outside, with a hold check) in place of revision
+       A's eight-cycle exception. Releases 1.0 to 1.3 list the gap in
+       ``signoff/pending`` (the specification, section Revision B0).
+     - Own flat timing in ``shift`` with ``scan_en`` timed, which reports the
+       worst setup and hold at a select pin and at a clock-gate test input
+       and fails where ``shift`` leaves one untimed: it fails on the released
+       constraints, and on release 1.1's layouts with B0's constraints found
+       the top's tree 143 ps over the partition's shift budget (run B1);
+       B0's sign-off at both levels and its own checks (run B3).
+   * - H-2
+     - ``make signoff`` rebuilt and signed off revision A only; ECO 1 and the
+       grade ran under their own targets, so the one run that the project's
+       sign-off is judged by left out an ECO.
+     - low
+     - ``make signoff`` rebuilds every released design from an empty build
+       folder, each in its own folder and side by side: revision A with ECO
+       1 on its database, the 112G grade and revision B0, and ends with one
+       verdict line per configuration and each design's own-check summary.
+       ``make release`` runs the release bars on all eight configurations.
+     - ``make signoff`` in a clean checkout, its summary in the release
+       record (run R7).
 
 Points recomputed and found to hold in the review:
 

@@ -9,8 +9,9 @@ must provide around it. The ports and their behaviour are specified in the
 interface document, and the block's floorplan and budgets are derived in the
 specification.
 
-Figures come from the layouts signed off in runs S5 (partition) and T12 (top)
-and from those sign-off runs unless another run is named. The release runs R2
+Figures come from the layouts of revision A signed off in runs S5 (partition)
+and T12 (top) and from those sign-off runs unless another run is named; the
+design of record from release 1.4 is revision B0 (section Revision B0). The release runs R2
 of release 1.0 and R4 of release 1.1 rebuilt both layouts unchanged from a
 clean checkout. The block is not signed off. Its sign-off is open on the
 partition's mutant score alone (the README, section Release 1.1).
@@ -816,6 +817,34 @@ offsets of ``core_clk_out`` in the table above belong to the released layout;
 for the grade the chip reads them from the grade's timing views. Each
 partition's scan chains are ordered again in the grade, so a test generator
 must use the grade's chain table.
+
+Revision B0
+-----------
+
+From release 1.4 the block is delivered as revision B0, the design of release
+1.2.1 (ECO 1's function) laid out in full by the flow (specification, section
+Revision B0). ``make handoff`` hands it over. B0 keeps the outline, pins, pin
+shapes, bumps, supply pins, keep-outs and port budgets of these notes: its LEF
+abstracts of both levels are byte for byte those of revision A (run B3), so it
+drops into the same chip floorplan. The figures of the sections above belong
+to revision A; B0's are below, from run B3.
+
+- Scan chains: ECO 1's registers are stitched by location like every other
+  register, so each partition's chains 0 and 2 hold 571 flops and chains 1
+  and 3 hold 572 (the spine's four keep 364 and 365). The chains hold 19,746
+  flops, a mean of 548.5; the longest is 4.3% over it, and shift time is
+  5.72 us per load at 100 MHz. A test generator must use B0's chain table.
+- ``scan_en``: B0's ``shift`` constraints leave ``scan_en`` free and time it
+  against ``scan_clk`` with the test modes' 3 ns outside, so the change
+  between shift and capture cycles is checked for setup and hold at every
+  scan-flop select pin and clock gate's test input, at both levels and flat.
+  The chip must deliver ``scan_en`` within the same 3 ns and 0 ps window as
+  the other test-mode inputs.
+- Clock: B0's top tree is one level deeper than revision A's. In flat timing
+  of run B3 the spine's registers arrive 661.0 ps (SS) and 380.7 ps (FF) after
+  the edge at ``scan_clk``, and the partitions' means lie from 657.0 to
+  666.4 ps at SS and from 357.6 to 370.9 ps at FF. The chip reads the offset of
+  ``core_clk_out`` from B0's timing views.
 
 Estimates
 ---------
