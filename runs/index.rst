@@ -449,3 +449,33 @@ and the fix.
      - 0
      - as R4
      - R6: the released design rebuilt and signed off at the end of releases 1.2.1 and 1.3
+   * - B1
+     - both
+     - flat timing of release 1.1's layouts (run R6) in ``shift`` with revision B0's constraints: every ``scan_en`` end timed; the top's ``scan_en`` tree 143 ps over a partition's shift budget; the check fails on the released constraints
+     - +1,028.8 (flat, shift)
+     - 0
+     - +3.6 (flat, shift FF)
+     - not read
+     - 0
+     - as R4
+     - B1: revision B0's constraints on revision A's layouts
+   * - B2
+     - both
+     - revision B0's first layout: partition FAIL on the record of figures only; top flat hold -2.2 ps at FF from ``bus_in`` (repaired to 12 ps); reset crossing unlisted in ``shift``
+     - +7.7 and +40.3 (flow)
+     - 0
+     - +7.9 and +12.9 (flow); -2.2 (flat)
+     - 202 and 82 tracks after repair (detailed routing clean)
+     - 0
+     - 101.95 x 78.57 and 273.94 x 342.36
+     - B2: revision B0's first layout
+   * - B3
+     - both
+     - revision B0 with the top's last hold repair at 24 ps: both levels SIGNOFF PASS with figures recorded; every own check passes
+     - +22.5 and +49.0 (sign-off)
+     - 0
+     - +7.3 and +20.5 (sign-off)
+     - not read
+     - 0
+     - 101.95 x 78.57 and 273.94 x 342.36
+     - B3: revision B0 signed off, figures recorded
