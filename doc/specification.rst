@@ -471,7 +471,9 @@ Test modes and scan
      - Core clock from ``scan_clk`` at 100 MHz, PLL bypassed, each clock gate
        on its own enable, every scan flop loads its functional input
 
-A scan pattern is loaded in ``shift``, captured by one ``scan_clk`` edge in
+Revision B0 leaves ``scan_en`` free in ``shift`` and times it there (section
+Revision B0); the table gives the modes as revision A and the grade sign them
+off. A scan pattern is loaded in ``shift``, captured by one ``scan_clk`` edge in
 ``capture`` and unloaded in ``shift``. In both test modes the bypass mux
 selects ``scan_clk``, the scheduling reset follows ``rst_n`` only and ``lock``
 is ignored. ``ref_clk`` runs at 156.25 MHz in every mode, and its domain stays
@@ -516,10 +518,11 @@ partition has no timing exception in any mode. The top's exceptions hold in
      - The core side freezes the settings word before its toggle crosses, and
        the reference side samples it only after a two-flop synchroniser.
    * - From ``scan_en``: eight cycles for setup, no hold check
-     - layout flow only
+     - layout flow only, revision A and the grade
      - ``scan_en`` is held constant by case analysis in every signed-off
        mode. The flow leaves it free so that its buffer tree is repaired for
-       slew and load.
+       slew and load. Revision B0 has no such exception (section Revision
+       B0).
 
 Every core-domain flop of the scheduling logic and of the bus stations is on a
 scan chain. Each partition has four chains of 565 and 566 flops. The spine has
