@@ -60,7 +60,7 @@ HANDOFF_PLL_MODEL := $(if $(HANDOFF_GRADE),$(addprefix $(BUILD)/$(HANDOFF_GRADE)
 HANDOFF_FOLDER := $(BUILD)/$(if $(HANDOFF_FROM),$(HANDOFF_FROM)/)
 .PHONY: handoff
 handoff:
-	$(if $(HANDOFF_FROM),$(MAKE) $(HANDOFF_FROM)-views,$(MAKE) input_scheduler-finish input_scheduler-views $(HANDOFF_PARTITION) top-finish)
+	$(if $(HANDOFF_FROM),$(MAKE) $(HANDOFF_FROM)-views,$(MAKE) a-build)
 	rm -rf $(HANDOFF)
 	for level in input_scheduler pigfish_arb; do \
 	  folder=$(HANDOFF_FOLDER)$$level; mkdir -p $(HANDOFF)/$$level; \
@@ -81,14 +81,21 @@ handoff:
 SIGNOFF_JOBS :=
 SIGNOFF_J := $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
-# revision A (releases 1.0 and 1.1): every level rebuilt from nothing to GDS, partition first, then the sign-off
-# command at both levels and the project's own checks; a build that fails stops it, a check that fails is counted
-# and the rest still run
+# revision A (releases 1.0 and 1.1): both levels to GDS, the partition first and the top in a make of its own,
+# which reads the partition's views (a make started before they exist takes the estimated ones)
+.PHONY: a-build a-signoff a-checks
+a-build:
+	$(MAKE) input_scheduler-finish input_scheduler-views $(HANDOFF_PARTITION)
+	$(MAKE) top-finish top-chains
+
+# revision A rebuilt from nothing, then the sign-off command at both levels and the project's own checks; a build
+# that fails stops it, a check that fails is counted and the rest still run
 SIGNOFF_LOG := $(BUILD)/signoff-all
-.PHONY: a-signoff
 a-signoff:
 	$(MAKE) input_scheduler-clean top-clean
-	$(MAKE) input_scheduler-finish input_scheduler-views $(HANDOFF_PARTITION) top-finish top-chains
+	$(MAKE) a-build
+	$(MAKE) a-checks
+a-checks:
 	mkdir -p $(SIGNOFF_LOG)
 	failed=""; \
 	check() { name=$$1; shift; echo "== $$name"; if "$$@" > $(SIGNOFF_LOG)/$$name.log 2>&1; then echo "ok $$name"; \
@@ -114,12 +121,13 @@ a-signoff:
 	echo "failed:$${failed:- none}"; [ -z "$$failed" ]
 
 # every released design rebuilt from an empty folder and signed off, each in its own build folder: revision A
-# with ECO 1 on its database (releases 1.0 to 1.2.1), the 112G grade (1.3) and revision B0 (1.4). The three run
-# side by side, ECO 1 after revision A, whose database it patches; each ends with its own checks' summary, and
-# the last lines give one verdict per configuration and each design's failed own checks
+# with ECO 1 on its database (releases 1.0 to 1.2.1), the 112G grade (1.3) and revision B0 (1.4). Revision A is
+# built first; then its checks, ECO 1 (which patches its database), the grade and B0 run side by side. Each ends
+# with its own checks' summary, and the last lines give one verdict per configuration and each design's own
+# checks
 DESIGNS_LOG := $(BUILD)/signoff-designs
-# cores for each sign-off run while three designs run side by side
-DESIGN_JOBS := 5
+# cores for each sign-off run while four designs run side by side
+DESIGN_JOBS := 4
 SIGNOFF_CONFIGS := input_scheduler:signoff-all pigfish_arb:signoff-all input_scheduler_eco1:eco1/signoff-all \
   pigfish_arb_eco1:eco1/signoff-all input_scheduler_112g:112g/signoff-all pigfish_arb_112g:112g/signoff-all \
   input_scheduler_b0:b0/signoff-all pigfish_arb_b0:b0/signoff-all
@@ -128,9 +136,13 @@ signoff:
 	rm -rf $(E) $(G) $(B0) $(DESIGNS_LOG) $(BUILD)/signoff
 	mkdir -p $(DESIGNS_LOG)
 	$(MAKE) $(PLL_VIEWS)
-	{ $(MAKE) a-signoff SIGNOFF_JOBS=$(DESIGN_JOBS) > $(DESIGNS_LOG)/revision_a.log 2>&1; \
-	  echo $$? > $(DESIGNS_LOG)/revision_a.status; \
-	  $(MAKE) eco1-signoff SIGNOFF_JOBS=$(DESIGN_JOBS) > $(DESIGNS_LOG)/eco1.log 2>&1; echo $$? > $(DESIGNS_LOG)/eco1.status; } & \
+	{ if $(MAKE) input_scheduler-clean top-clean a-build > $(DESIGNS_LOG)/revision_a_build.log 2>&1; then \
+	    { $(MAKE) a-checks SIGNOFF_JOBS=$(DESIGN_JOBS) > $(DESIGNS_LOG)/revision_a.log 2>&1; \
+	      echo $$? > $(DESIGNS_LOG)/revision_a.status; } & \
+	    { $(MAKE) eco1-signoff SIGNOFF_JOBS=$(DESIGN_JOBS) > $(DESIGNS_LOG)/eco1.log 2>&1; \
+	      echo $$? > $(DESIGNS_LOG)/eco1.status; } & \
+	    wait; \
+	  else echo 2 > $(DESIGNS_LOG)/revision_a.status; echo 2 > $(DESIGNS_LOG)/eco1.status; fi; } & \
 	{ $(MAKE) 112g-signoff SIGNOFF_JOBS=$(DESIGN_JOBS) > $(DESIGNS_LOG)/112g.log 2>&1; echo $$? > $(DESIGNS_LOG)/112g.status; } & \
 	{ $(MAKE) b0-signoff SIGNOFF_JOBS=$(DESIGN_JOBS) > $(DESIGNS_LOG)/b0.log 2>&1; echo $$? > $(DESIGNS_LOG)/b0.status; } & \
 	wait

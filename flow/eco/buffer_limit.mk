@@ -191,7 +191,7 @@ eco1-signoff:
 	check view-check bash tests/view_check/run.sh --partition $(EP) --top $(ET) --out $(E)/view_check; \
 	check view-check-tt bash tests/view_check/run.sh --corner tt --partition $(EP) --top $(ET) --out $(E)/view_check; \
 	check view-check-ff bash tests/view_check/run.sh --corner ff --partition $(EP) --top $(ET) --out $(E)/view_check; \
-	check pll-keep-out $(MAKE) top-check-routed; \
+	check pll-keep-out $(MAKE) top-check-routed CHECK_ROUTED_LOG=$(ECO_LOG)/check_top_routed.log; \
 	check top-as-released sh -c 'for file in final.def final.v final.spef; do cmp $(T)/$$file $(ET)/$$file || exit 1; done'; \
 	check targets python3 tests/targets/check.py --partition-def $(EP)/final.def --top-def $(ET)/final.def \
 	  --flat $(E)/flat_timing --chains $(ET)/reports/scan_chains_all.txt --partition-config input_scheduler_eco1 \

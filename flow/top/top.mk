@@ -245,9 +245,11 @@ top-check-routed top-check-routed-bad: export MACRO_LEFS := views/quadrant_pll.l
 top-check-routed top-check-routed-bad: export BUMPS := $(T)/reports/bumps.tsv
 top-check-routed top-check-routed-bad: export ROUTED := 1
 
+# the routed check's log; ECO 1's sign-off, which checks the same top beside revision A's, names its own
+CHECK_ROUTED_LOG := $(T)/logs/check_top_routed.log
 top-check-routed: $(T)/final.def
-	$(call stage,tests/check_top_floorplan.tcl,$(T)/logs/check_top_routed.log)
-	grep -h "^check" $(T)/logs/check_top_routed.log
+	$(call stage,tests/check_top_floorplan.tcl,$(CHECK_ROUTED_LOG))
+	grep -h "^check" $(CHECK_ROUTED_LOG)
 
 top-check-routed-bad: export CHECK_CASE := tests/cases/top_wire_over_pll.tcl
 top-check-routed-bad: $(T)/final.def
