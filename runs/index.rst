@@ -479,3 +479,13 @@ and the fix.
      - 0
      - 101.95 x 78.57 and 273.94 x 342.36
      - B3: revision B0 signed off, figures recorded
+   * - R7
+     - all
+     - first ``make signoff`` over every released design, clean checkout of 68c5e0c: B0 PASS at both levels (layouts as B3), the grade as release 1.3; revision A's top built around the estimated partition views and FAIL; stopped
+     - as B3 (B0)
+     - 0
+     - as B3 (B0)
+     - not read
+     - 0
+     - as R4 and B3
+     - R7: make signoff over every released design, first attempt
