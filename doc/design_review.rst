@@ -346,7 +346,10 @@ Testbench runs are named by their plusargs. Every testbench run compares each
        verdict line per configuration and each design's own-check summary.
        ``make release`` runs the release bars on all eight configurations.
      - ``make signoff`` in a clean checkout, its summary in the release
-       record (run R7).
+       record (run R8). The first attempt, run R7, built revision A's top
+       around the estimated partition views, which ``make a-build`` now
+       rules out; R8 rebuilt every released layout byte for byte and gave
+       each release's verdicts.
 
 Points recomputed and found to hold in the review:
 
