@@ -13,8 +13,10 @@ Figures come from the layouts of revision A signed off in runs S5 (partition)
 and T12 (top) and from those sign-off runs unless another run is named; the
 design of record from release 1.4 is revision B0 (section Revision B0). The release runs R2
 of release 1.0 and R4 of release 1.1 rebuilt both layouts unchanged from a
-clean checkout. The block is not signed off. Its sign-off is open on the
-partition's mutant score alone (the README, section Release 1.1).
+clean checkout. Revision A is not signed off: its sign-off is open on the
+partition's mutant score alone (the README, section Release 1.1). Revision B0,
+the design of record from release 1.4, is signed off at both levels (the
+README, section Release 1.4).
 
 Clocks
 ------
