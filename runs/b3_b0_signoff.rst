@@ -43,7 +43,7 @@ Own checks
      func_fast    setup WNS    307.4   hold WNS     10.4
      shift_slow   setup WNS   1005.3   hold WNS     32.4
                   scan_en to 19746 scan-flop select pins: 19746 timed, worst setup 6424.4 ps, worst hold 44.8 ps
-                  scan_en to 192 clock-gate test inputs: 192 timed, worst setup 6463.7 ps, worst hold 127.5 ps
+                  scan_en to 192 clock-gate test inputs: 192 timed, worst setup 6464.2 ps, worst hold 128.0 ps
      shift_fast   setup WNS   1113.6   hold WNS      9.8
                   scan_en to 19746 scan-flop select pins: 19746 timed, worst setup 6647.6 ps, worst hold 13.0 ps
                     (u_bus_station_south.bus_out[298]$_DFF_P_/SE)

@@ -39,3 +39,22 @@ Each verdict is its release's: revision A open on the partition's mutant score a
 behind it; ECO 1's partition signed off, its top open only on the 'tool:' frozen row (the command, version
 1.6d, still refuses a start layout equal to the final one); the grade open on the same two items as
 revision A; and B0 signed off at both levels, its recorded figures compared.
+
+Own checks (make signoff)
+-------------------------
+
+.. code-block:: text
+
+   revision_a: failed: none (18 checks)
+   eco1: failed: clock-arrivals (14 other checks passed)
+   b0: failed: none (17 checks)
+
+- Revision A: every own check passed, as in runs R4 and R6.
+- ECO 1: the clock arrival check failed as listed in ``signoff/pending`` (row ``clock_arrivals``), with
+  release 1.2.1's figures: worst released register +3.19 ps at SS, 715 of 2,268 over 0.5 ps. Every other
+  check passed, the top-as-released comparison included.
+- Revision B0: every own check passed with run B3's figures: flat timing in every mode at SS and FF with
+  ``scan_en`` timed in ``shift`` (setup +44.4 ps, hold +9.8 ps; 19,746 select pins and 192 clock-gate test
+  inputs timed, hold 13.0 and 74.0 ps at FF), scan shift and capture (3,971 bits) and the capture
+  self-test, four-state power-up, 72 of 72 random-start runs, the view check at SS, TT and FF (largest
+  difference 1.44 ps) and its self-test, the PLL keep-out and its self-test, and 19 of 19 targets.
