@@ -43,16 +43,23 @@ revision A; and B0 signed off at both levels, its recorded figures compared.
 Own checks (make signoff)
 -------------------------
 
+``make signoff`` ended with the summary below and exited 1, on ECO 1's listed clock arrival miss alone; it
+took 2 h 11 min with four designs side by side.
+
 .. code-block:: text
 
-   revision_a: failed: none (18 checks)
-   eco1: failed: clock-arrivals (14 other checks passed)
-   b0: failed: none (17 checks)
+   own checks:
+     revision_a: failed: none (exit status 0; build/signoff-designs/revision_a.log)
+     eco1: failed: clock-arrivals (exit status 2; build/signoff-designs/eco1.log)
+     112g: failed: none (exit status 0; build/signoff-designs/112g.log)
+     b0: failed: none (exit status 0; build/signoff-designs/b0.log)
+   make: *** [Makefile:140: signoff] Error 1
 
 - Revision A: every own check passed, as in runs R4 and R6.
 - ECO 1: the clock arrival check failed as listed in ``signoff/pending`` (row ``clock_arrivals``), with
   release 1.2.1's figures: worst released register +3.19 ps at SS, 715 of 2,268 over 0.5 ps. Every other
   check passed, the top-as-released comparison included.
+- The 112G grade: every own check passed, as in run G4.
 - Revision B0: every own check passed with run B3's figures: flat timing in every mode at SS and FF with
   ``scan_en`` timed in ``shift`` (setup +44.4 ps, hold +9.8 ps; 19,746 select pins and 192 clock-gate test
   inputs timed, hold 13.0 and 74.0 ps at FF), scan shift and capture (3,971 bits) and the capture
