@@ -489,3 +489,13 @@ and the fix.
      - 0
      - as R4 and B3
      - R7: make signoff over every released design, first attempt
+   * - R8
+     - all
+     - ``make signoff`` over every released design in a clean checkout of 4b711cf, then ``make release``: every layout byte for byte as released; revision A OPEN (mutants; levels), ECO 1 PASS and OPEN (frozen, tool), the grade OPEN (mutants; levels), B0 PASS at both levels; own checks all pass but ECO 1's listed clock arrivals
+     - as R4, E2, G4 and B3
+     - 0
+     - as R4, E2, G4 and B3
+     - not read
+     - 0
+     - as R4 and B3
+     - R8: make signoff and make release over every released design

@@ -65,3 +65,18 @@ took 2 h 11 min with four designs side by side.
   inputs timed, hold 13.0 and 74.0 ps at FF), scan shift and capture (3,971 bits) and the capture
   self-test, four-state power-up, 72 of 72 random-start runs, the view check at SS, TT and FF (largest
   difference 1.44 ps) and its self-test, the PLL keep-out and its self-test, and 19 of 19 targets.
+
+Release bars (make release)
+---------------------------
+
+``make release`` in the same checkout, four configurations at a time with four cores each:
+
+.. code-block:: text
+
+   SIGNOFF FAIL input_scheduler (not signed off): 28 passed; failed: mutants
+   SIGNOFF FAIL pigfish_arb (not signed off): 29 passed; failed: levels
+   SIGNOFF PASS input_scheduler_eco1: 30 passed
+   SIGNOFF FAIL pigfish_arb_eco1 (not signed off): 30 passed; failed: frozen
+   SIGNOFF FAIL input_scheduler_112g (not signed off): 28 passed; failed: mutants
+   SIGNOFF FAIL pigfish_arb_112g (not signed off): 29 passed; failed: levels
+   SIGNOFF PASS input_scheduler_b0: 29 passed
