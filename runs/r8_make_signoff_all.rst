@@ -80,3 +80,9 @@ Release bars (make release)
    SIGNOFF FAIL input_scheduler_112g (not signed off): 28 passed; failed: mutants
    SIGNOFF FAIL pigfish_arb_112g (not signed off): 29 passed; failed: levels
    SIGNOFF PASS input_scheduler_b0: 29 passed
+   SIGNOFF PASS pigfish_arb_b0: 30 passed
+
+Revision B0 passes the release bars at both levels; the other configurations fail them on their listed
+open items alone (revision A's and the grade's mutants and levels, ECO 1's frozen 'tool:' row), so
+``make release`` exits 1. B0's bars had passed on run R7's layouts as well, which are byte for byte
+these. ``make release`` took 1 h 39 min beside the end of ``make signoff``'s own checks.
