@@ -38,6 +38,7 @@ include flow/partition/partition.mk
 include flow/eco/buffer_limit.mk
 include flow/grade/112g.mk
 include flow/b0/b0.mk
+include flow/compact/compact.mk
 
 # constraints of each mode as the timer holds them on the final partition
 $(BUILD)/input_scheduler/views/input_scheduler_%.sdc: $(BUILD)/input_scheduler/10_final.odb flow/common/write_sdc.tcl
@@ -46,36 +47,43 @@ $(BUILD)/input_scheduler/views/input_scheduler_%.sdc: $(BUILD)/input_scheduler/1
 
 # hand-off views of both levels, with the PLL's: GDS, abstract, timing views, netlist, parasitics and constraints.
 # The kit has one set of extraction rules, so each level has one extraction, which serves every corner.
-# make handoff hands over revision B0, the design of record; HANDOFF_REVISION=a revision A as released (1.1),
-# HANDOFF_ECO=eco1 revision A after ECO 1, and HANDOFF_GRADE=112g the 112G grade with its PLL model
+# make handoff hands over revision B0, the design of record, and the compact derivative (release 1.5), each in a
+# folder of its own under build/handoff; HANDOFF_REVISION=a revision A as released (1.1), HANDOFF_ECO=eco1
+# revision A after ECO 1, and HANDOFF_GRADE=112g the 112G grade with its PLL model
 HANDOFF := $(BUILD)/handoff
 HANDOFF_PARTITION := $(foreach f,final.gds final.v final.spef views/input_scheduler.lef \
   $(foreach c,ss tt ff,views/input_scheduler_$(c).lib) $(foreach m,func shift capture,views/input_scheduler_$(m).sdc),$(BUILD)/input_scheduler/$(f))
 PLL_MODEL := models/quadrant_pll_pkg.sv models/quadrant_pll_model.sv
-HANDOFF_REVISION := b0
+HANDOFF_REVISION := b0 compact
 HANDOFF_ECO :=
 HANDOFF_GRADE :=
-HANDOFF_FROM := $(or $(HANDOFF_ECO),$(HANDOFF_GRADE),$(filter b0,$(HANDOFF_REVISION)))
-HANDOFF_PLL_MODEL := $(if $(HANDOFF_GRADE),$(addprefix $(BUILD)/$(HANDOFF_GRADE)/src/,$(PLL_MODEL)),$(PLL_MODEL))
-HANDOFF_FOLDER := $(BUILD)/$(if $(HANDOFF_FROM),$(HANDOFF_FROM)/)
-.PHONY: handoff
+HANDOFF_SOURCES := $(or $(HANDOFF_ECO),$(HANDOFF_GRADE),$(HANDOFF_REVISION))
+.PHONY: handoff handoff-one
 handoff:
-	$(if $(HANDOFF_FROM),$(MAKE) $(HANDOFF_FROM)-views,$(MAKE) a-build)
-	rm -rf $(HANDOFF)
+	for source in $(HANDOFF_SOURCES); do $(MAKE) handoff-one HANDOFF_ONE=$$source || exit 1; done
+
+# one design's views: a for revision A (built in the main folder), else the name of its build folder
+HANDOFF_ONE :=
+HANDOFF_OUT := $(HANDOFF)/$(HANDOFF_ONE)
+HANDOFF_PLL_MODEL := $(if $(filter 112g,$(HANDOFF_ONE)),$(addprefix $(BUILD)/112g/src/,$(PLL_MODEL)),$(PLL_MODEL))
+HANDOFF_FOLDER := $(BUILD)/$(if $(filter-out a,$(HANDOFF_ONE)),$(HANDOFF_ONE)/)
+handoff-one:
+	$(if $(filter a,$(HANDOFF_ONE)),$(MAKE) a-build,$(MAKE) $(HANDOFF_ONE)-views)
+	rm -rf $(HANDOFF_OUT)
 	for level in input_scheduler pigfish_arb; do \
-	  folder=$(HANDOFF_FOLDER)$$level; mkdir -p $(HANDOFF)/$$level; \
-	  cp $$folder/final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $$folder/final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $$folder/final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp $$folder/views/$$level.lef $$folder/views/$$level*.lib $$folder/views/$$level*.sdc $(HANDOFF)/$$level/; \
+	  folder=$(HANDOFF_FOLDER)$$level; mkdir -p $(HANDOFF_OUT)/$$level; \
+	  cp $$folder/final.gds $(HANDOFF_OUT)/$$level/$$level.gds; \
+	  cp $$folder/final.v $(HANDOFF_OUT)/$$level/$$level.v; \
+	  cp $$folder/final.spef $(HANDOFF_OUT)/$$level/$$level.spef; \
+	  cp $$folder/views/$$level.lef $$folder/views/$$level*.lib $$folder/views/$$level*.sdc $(HANDOFF_OUT)/$$level/; \
 	done
-	mkdir -p $(HANDOFF)/quadrant_pll
-	cp views/quadrant_pll.lef views/quadrant_pll_*.lib $(HANDOFF_PLL_MODEL) $(HANDOFF)/quadrant_pll/
-	python3 flow/top/pll_budgets.py $(HANDOFF_FOLDER)pigfish_arb/reports/bumps.tsv $(PLL_HALO_UM) $(HANDOFF)/quadrant_pll/budgets.txt
+	mkdir -p $(HANDOFF_OUT)/quadrant_pll
+	cp views/quadrant_pll.lef views/quadrant_pll_*.lib $(HANDOFF_PLL_MODEL) $(HANDOFF_OUT)/quadrant_pll/
+	python3 flow/top/pll_budgets.py $(HANDOFF_FOLDER)pigfish_arb/reports/bumps.tsv $(PLL_HALO_UM) $(HANDOFF_OUT)/quadrant_pll/budgets.txt
 	commit="$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ', with local changes')"; \
-	  cd $(HANDOFF) && { echo "# hand-off views of $(or $(HANDOFF_FROM),revision A) at commit $$commit"; \
+	  cd $(HANDOFF_OUT) && { echo "# hand-off views of $(if $(filter a,$(HANDOFF_ONE)),revision A,$(HANDOFF_ONE)) at commit $$commit"; \
 	  find . -type f ! -name manifest.txt | sort | xargs sha256sum; } > manifest.txt
-	cat $(HANDOFF)/manifest.txt
+	cat $(HANDOFF_OUT)/manifest.txt
 
 # sign-off jobs of each run of the sign-off command; empty leaves the command its own default
 SIGNOFF_JOBS :=
@@ -121,19 +129,21 @@ a-checks:
 	echo "failed:$${failed:- none}"; [ -z "$$failed" ]
 
 # every released design rebuilt from an empty folder and signed off, each in its own build folder: revision A
-# with ECO 1 on its database (releases 1.0 to 1.2.1), the 112G grade (1.3) and revision B0 (1.4). Revision A is
-# built first; then its checks, ECO 1 (which patches its database), the grade and B0 run side by side. Each ends
+# with ECO 1 on its database (releases 1.0 to 1.2.1), the 112G grade (1.3), revision B0 (1.4) and the compact
+# derivative (1.5). Revision A is built first; then its checks, ECO 1 (which patches its database), the grade, B0
+# and the derivative run side by side. Each ends
 # with its own checks' summary, and the last lines give one verdict per configuration and each design's own
 # checks
 DESIGNS_LOG := $(BUILD)/signoff-designs
-# cores for each sign-off run while four designs run side by side
-DESIGN_JOBS := 4
+# cores for each sign-off run while five designs run side by side (15 on this machine)
+DESIGN_JOBS := 3
 SIGNOFF_CONFIGS := input_scheduler:signoff-all pigfish_arb:signoff-all input_scheduler_eco1:eco1/signoff-all \
   pigfish_arb_eco1:eco1/signoff-all input_scheduler_112g:112g/signoff-all pigfish_arb_112g:112g/signoff-all \
-  input_scheduler_b0:b0/signoff-all pigfish_arb_b0:b0/signoff-all
+  input_scheduler_b0:b0/signoff-all pigfish_arb_b0:b0/signoff-all \
+  input_scheduler_compact:compact/signoff-all pigfish_arb_compact:compact/signoff-all
 .PHONY: signoff
 signoff:
-	rm -rf $(E) $(G) $(B0) $(DESIGNS_LOG) $(BUILD)/signoff
+	rm -rf $(E) $(G) $(B0) $(COMPACT) $(DESIGNS_LOG) $(BUILD)/signoff $(HANDOFF)
 	mkdir -p $(DESIGNS_LOG)
 	$(MAKE) $(PLL_VIEWS)
 	{ if $(MAKE) input_scheduler-clean top-clean a-build > $(DESIGNS_LOG)/revision_a_build.log 2>&1; then \
@@ -145,13 +155,15 @@ signoff:
 	  else echo 2 > $(DESIGNS_LOG)/revision_a.status; echo 2 > $(DESIGNS_LOG)/eco1.status; fi; } & \
 	{ $(MAKE) 112g-signoff SIGNOFF_JOBS=$(DESIGN_JOBS) > $(DESIGNS_LOG)/112g.log 2>&1; echo $$? > $(DESIGNS_LOG)/112g.status; } & \
 	{ $(MAKE) b0-signoff SIGNOFF_JOBS=$(DESIGN_JOBS) > $(DESIGNS_LOG)/b0.log 2>&1; echo $$? > $(DESIGNS_LOG)/b0.status; } & \
+	{ $(MAKE) compact-signoff SIGNOFF_JOBS=$(DESIGN_JOBS) > $(DESIGNS_LOG)/compact.log 2>&1; \
+	  echo $$? > $(DESIGNS_LOG)/compact.status; } & \
 	wait
 	python3 flow/common/signoff_summary.py $(BUILD) $(DESIGNS_LOG) $(SIGNOFF_CONFIGS)
 
 # the release bars on each configuration that make signoff built, where an open item fails; up to four at once
 RELEASE_LOG := $(BUILD)/release
 RELEASE_CONFIGS := input_scheduler pigfish_arb input_scheduler_eco1 pigfish_arb_eco1 input_scheduler_112g \
-  pigfish_arb_112g input_scheduler_b0 pigfish_arb_b0
+  pigfish_arb_112g input_scheduler_b0 pigfish_arb_b0 input_scheduler_compact pigfish_arb_compact
 .PHONY: release
 release:
 	rm -rf $(RELEASE_LOG)

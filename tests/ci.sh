@@ -85,6 +85,14 @@ step early-partition-b0 signoff run signoff/input_scheduler_b0.toml --early buil
 step synth-top-b0 make b0-top-synth
 step early-top-b0 signoff run signoff/pigfish_arb_b0.toml --early build/b0/pigfish_arb/1_synth.v --out build/ci/early-pigfish_arb_b0
 
+# the compact derivative's partition through placement in its own outline and its top's synthesis, and their
+# constraints and taps
+step compact-source make compact-src
+step place-partition-compact make compact-partition-place
+step early-partition-compact signoff run signoff/input_scheduler_compact.toml --early build/compact/input_scheduler/6_placed.def --out build/ci/early-input_scheduler_compact
+step synth-top-compact make compact-top-synth
+step early-top-compact signoff run signoff/pigfish_arb_compact.toml --early build/compact/pigfish_arb/1_synth.v --out build/ci/early-pigfish_arb_compact
+
 echo "failed:$failures"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -11,7 +11,7 @@ could not run (make signoff) or if a configuration is not SIGNOFF PASS (make rel
 import pathlib
 import sys
 
-LANES = ["revision_a", "eco1", "112g", "b0"]
+LANES = ["revision_a", "eco1", "112g", "b0", "compact"]
 
 
 def verdict(log):

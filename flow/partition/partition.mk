@@ -32,9 +32,21 @@ ifneq ($(filter 112g,$(GRADE))$(filter b0,$(REVISION)),)
 $(P)/%: export DIE_SIZE := 101.952 78.570
 FLOORPLAN_SETTINGS += DIE_SIZE
 endif
+# the compact derivative: an outline sized from B0's routed area (about 60% utilization) to fit the top that the
+# bump lattice sets, 223 site steps by 267 rows of core
+ifeq ($(REVISION),compact)
+$(P)/%: export DIE_SIZE := 98.064 74.25
+FLOORPLAN_SETTINGS += DIE_SIZE
+endif
 
 # placement and scan
 $(P)/%: export PLACE_DENSITY := 0.62
+ifeq ($(REVISION),compact)
+# the derivative's cells fill more of its rows (minimum feasible density 0.547 against B0's 0.450); B0's 0.62
+# raised in the planned ratio, 0.78, left 301 tracks of overflow after repair against B0's 228, hold buffers
+# crowding below the register-file column; 0.75 left 213 and 0.66 143, and 0.66 also met timing (run C1)
+$(P)/%: export PLACE_DENSITY := 0.66
+endif
 $(P)/%: export SCAN_CHAINS := 4
 $(P)/%: export MAX_FANOUT := 24
 

@@ -59,6 +59,10 @@ set m8_pitch $::env(M8_PITCH)
 set m9_pitch $::env(M9_PITCH)
 set m9_offset [expr {fmod($first_x + 3 * $m9_pitch / 4.0 - $core_x0, $m9_pitch)}]
 set m8_offset [expr {fmod([lindex [dict get $pll_rows VSS] 0] - $m8_pitch / 2.0 - $core_y0 + $m8_pitch, $m8_pitch)}]
+# M8_EDGE_PERIODS = -1 starts the lattice one period below the core edge, so that pdngen trims the strap that
+# the edge cuts; counted from inside the core, it can add a 0.5 um strap of each net at the edge, which on the
+# compact derivative's outline lay 0.06 um apart where wide M8 needs 0.5 um (run C1)
+set m8_offset [expr {$m8_offset + $::env(M8_EDGE_PERIODS) * $m8_pitch}]
 
 # PLL band and feed region
 set band_y0 [expr {$pll_y0 - $::env(PLL_HALO)}]

@@ -46,6 +46,10 @@ $(T)/%: export M8_WIDTH := 2.0
 $(T)/%: export M8_PITCH := 6
 $(T)/%: export M9_WIDTH := 1.5
 $(T)/%: export M9_PITCH := 5
+$(T)/%: export M8_EDGE_PERIODS := 0
+ifeq ($(REVISION),compact)
+$(T)/%: export M8_EDGE_PERIODS := -1
+endif
 
 # pins
 $(T)/%: export BUS_PIN_PITCH := 0.256
@@ -146,7 +150,7 @@ endef
 $(eval $(call top_stage,2_floorplan,$(T)/1_synth.v,flow/top/floorplan.tcl,0,EDGE_STRIP CHANNEL SPINE_WIDTH))
 $(eval $(call top_stage,3_scan,$(T)/2_floorplan.odb,flow/common/scan_swap.tcl,0,SCAN_CLOCK))
 $(eval $(call top_stage,4_macros,$(T)/3_scan.odb,flow/top/macros.tcl,0,EDGE_STRIP CHANNEL PARTITION_HALO PLL_HALO TAP_CELL TAP_DISTANCE))
-$(eval $(call top_stage,5_grid,$(T)/4_macros.odb,flow/top/grid.tcl,0,BUMP_PITCH BUMP_PAD M5_WIDTH M5_PITCH M8_WIDTH M8_PITCH M9_WIDTH M9_PITCH PLL_HALO))
+$(eval $(call top_stage,5_grid,$(T)/4_macros.odb,flow/top/grid.tcl,0,BUMP_PITCH BUMP_PAD M5_WIDTH M5_PITCH M8_WIDTH M8_PITCH M8_EDGE_PERIODS M9_WIDTH M9_PITCH PLL_HALO))
 $(eval $(call top_stage,6_pins,$(T)/5_grid.odb,flow/top/pins.tcl,0,BUS_PIN_PITCH SOUTH_PIN_PITCH))
 $(eval $(call top_stage,7_gplace,$(T)/6_pins.odb,flow/top/place.tcl,0,PLACE_DENSITY MATCHER_HEIGHT STATION_DEPTH PARTITION_HALO PLL_HALO))
 $(eval $(call top_stage,8_stitch,$(T)/7_gplace.odb,flow/common/scan_stitch.tcl,0,SCAN_CHAINS SCAN_FIRST_PORT))
@@ -193,6 +197,18 @@ $(T)/reports/scan_chains_all.txt: $(T)/8_stitch.odb flow/top/chain_report.tcl
 	tclsh flow/top/chain_report.tcl $(BUILD)/input_scheduler/reports/scan_chains.txt $(T)/reports/scan_chains.txt 8 > $@
 	tail -1 $@
 
+# static drop of VDD, VSS and VDD_PLL on the grid stage, before placement, with each partition's routed power
+# (own check; the top's share of the rail budget is 1.6% on every net, and the PLL draws the specification's
+# 3 mW)
+GRID_IR_SHARE_PCT := 1.6
+top-grid-ir: $(T)/5_grid.odb $(BUILD)/input_scheduler/reports/10_final.power.txt flow/top/grid_ir.tcl
+	mkdir -p $(T)/grid_ir
+	export IN_DB=$(T)/5_grid.odb PARTITION_POWER=$(BUILD)/input_scheduler/reports/10_final.power.txt \
+	  SOURCES=$(T)/reports/power_sources.toml PLL_POWER_MW=3.0 SUPPLY_VOLTS=0.7 IR_SHARE_PCT=$(GRID_IR_SHARE_PCT) \
+	  IR_SHARE_PLL_PCT=$(GRID_IR_SHARE_PCT) IR_REPORT=$(T)/grid_ir/report.txt; \
+	  $(call stage,flow/top/grid_ir.tcl,$(T)/logs/grid_ir.log)
+	cat $(T)/grid_ir/report.txt
+
 # the [power] sources of the sign-off configuration come from the grid stage's bump map; the committed copy
 # must equal what the floorplan gives
 TOP_SIGNOFF_CONFIG ?= signoff/pigfish_arb.toml
@@ -204,7 +220,7 @@ top-power-check: $(T)/5_grid.odb
 .PHONY: top-synth top-floorplan top-scan top-macros top-grid top-pins top-gplace top-stitch top-place top-cts \
   top-groute top-droute top-eco top-finish top-views top-picture top-check top-check-bad top-check-routed \
   top-check-routed-bad top-clean \
-  top-power-sources top-power-check top-chains pigfish_arb-synth
+  top-power-sources top-power-check top-grid-ir top-chains pigfish_arb-synth
 top-synth pigfish_arb-synth: $(T)/1_synth.v
 top-floorplan: $(T)/2_floorplan.odb
 top-scan: $(T)/3_scan.odb

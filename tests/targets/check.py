@@ -679,9 +679,15 @@ def main():
     parser.add_argument("--top-config", default=TOP, help="name of the top's sign-off run")
     parser.add_argument("--out", default="build/targets", help="folder of the report")
     parser.add_argument("--build", help="the Makefile's build folder, for the views that it names (a grade's)")
+    parser.add_argument("--utilization", nargs=2, type=float, metavar=("LOW", "HIGH"),
+                        help="partition utilization bounds in percent, for a derivative with its own target "
+                             "(default the specification's 52 to 54)")
     arguments = parser.parse_args()
     if arguments.build:
         MAKE_SETTINGS.append(f"BUILD={arguments.build}")
+    if arguments.utilization:
+        global UTILIZATION_PCT
+        UTILIZATION_PCT = tuple(arguments.utilization)
     for key in ("partition_def", "top_def", "signoff", "flat", "chains", "out"):
         if getattr(arguments, key) == parser.get_default(key):
             continue
