@@ -8,8 +8,10 @@ Test-mode entry and exit, which neither review examined, have row TM. The
 changes after release 1.0, scan capture (release 1.1) and the buffer limit per
 port of ECO 1 (release 1.2), were reviewed the same way, cases E1-1 to E1-5,
 as were the clock balance of ECO 1 (release 1.2.1, case G-3), the 112G
-grade (release 1.3, cases G-1 and G-2) and the releases as landed before
-revision B0 (release 1.4, cases H-1 and H-2).
+grade (release 1.3, cases G-1 and G-2), the releases as landed before
+revision B0 (release 1.4, cases H-1 and H-2), the judgement of a surviving
+mutant of B0 (case I-1) and the plan of the compact derivative (release 1.5,
+cases C-1 to C-4).
 ECO 1 was then built with the limit kept as the headroom limit - use and written
 one cycle after its decode (the specification, section ECO 1), which the rows
 take into account.
@@ -350,6 +352,66 @@ Testbench runs are named by their plusargs. Every testbench run compares each
        around the estimated partition views, which ``make a-build`` now
        rules out; R8 rebuilt every released layout byte for byte and gave
        each release's verdicts.
+   * - I-1
+     - The README listed control draw 91 (port 1's settings valid held at 1
+       where the settings word is loaded) as a weakness of the bench that a
+       per-cycle compare of ``pll_settings`` would catch. The specification
+       leaves ``pll_settings`` undefined while ``pll_settings_valid`` is low,
+       and port 0 has priority at the load, so the mutant changes only an
+       undefined value.
+     - low
+     - The README's judged survivors say so and why; no bench change.
+     - None beyond the text (README, Release 1.4, and the derivative's
+       survivors, run C2).
+   * - C-1
+     - A first draft sized the compact top at 257.5 x 319.7 um and scaled
+       the drop by area. With the lattice anchored on the PLL centre and a
+       site kept only where its whole pad lies on the die, that die keeps 4
+       of 6 bump columns: 26 core sites against 40 and a VSS drop of about
+       2.2% against the 1.6% share.
+     - high
+     - The outline is sized by the lattice: six columns need 266 um with the
+       PLL on the centre line, 4:5 then 324.5 um of height, which keeps 42
+       sites. Top 266.166 x 325.080 um (86,525 um2), partition 98.064 x
+       74.25 um (7,281 um2).
+     - Bump count from the grid stage's bump map (42 sites) and the drop of
+       VDD, VSS and ``VDD_PLL`` on the grid stage with the partitions' power
+       (``make top-grid-ir``, 0.88 / 1.20 / 0.28%, run C1); the drop at
+       sign-off (run C2).
+   * - C-2
+     - A draft asked for no global-route overflow before detailed routing,
+       which B0's partition itself does not meet (228 tracks after repair)
+       though it routes clean.
+     - medium
+     - Routability is judged against B0's partition with the same scripts:
+       overflow of the first routes and after repair no worse than B0's, no
+       edge over capacity, no detailed-route violation; fallback four rows at
+       a time up to an aspect of 0.78.
+     - ``tools/route_figures.py`` against B0's figures in the derivative's
+       sign-off and in run C1: after repair, edges and detailed route pass;
+       the overflow of the first routes stays above B0's at the planned
+       outline and at every fallback step (cause: the register-file column),
+       listed as open in the README.
+   * - C-3
+     - A draft counted 4,112 um2 of used area, not 4,151 um2, and 26.7 um
+       of rows under the whole memory row, while the register-file column
+       leaves fewer; local density was understated.
+     - low
+     - Figures recomputed for the new outline (about 60% utilization, rows
+       of 28 um under the SRAMs and 19.7 um under the register files), and
+       the placement density set again.
+     - The floorplan stage's utilization and the row area filled, at the
+       floorplan and routed (run C1: 53.1 / 59.2% and 47.7 / 60.2%); the
+       density trials of run C1.
+   * - C-4
+     - The derivative's partition utilization departs from the 53% of the
+       requirements and a draft only named a new own target.
+     - low
+     - The specification (section The compact derivative) and the README
+       state the departure and its reason, with the own target 60% within a
+       point for the derivative; B0 keeps 53%.
+     - The README's targets table of the derivative, 53% shown as not held
+       and why; the target check with the derivative's bounds (run C2).
 
 Points recomputed and found to hold in the review:
 

@@ -1588,3 +1588,130 @@ level.
        ``ref_clk``
      - all
      - as released (section Test modes and scan)
+
+The compact derivative
+----------------------
+
+The fabric-element derivative for a smaller package shrinks each die quadrant,
+so its scheduler must fit a smaller outline. The compact derivative (release
+1.5) is revision B0's design, with B0's function, clocks, modes, ports,
+memories, PLL and timing targets, laid out again in an outline sized from B0's
+routed area and the top's bump lattice. Revision B0 stays the design of record
+and the design that meets the 53% partition utilization of section Floorplan.
+The derivative departs from that figure by intent: its outline is set by the
+package's bump lattice and by B0's measured area, and its partition is about
+60% utilized. Its sign-off configurations are ``input_scheduler_compact`` and
+``pigfish_arb_compact``, with the limits of B0 except the die-area goals.
+
+- Function: B0's sources exactly, the released RTL, reference model and
+  testbench with ECO 1's patches applied to a copy. No RTL change: area is
+  recovered by physical means only.
+- Constraints: B0's files, ``scan_en`` timed in ``shift`` included. The
+  partition's derived budgets stay as released (700, 840 and 540 ps in
+  ``func``, 3.4 ns in ``shift`` and ``capture``), with the released
+  allowances for top-level wire inside them (100 ps for request and grant,
+  240 ps for the scan pins). The top's wires are shorter on the smaller die,
+  so these allowances are not re-derived.
+- Limits: 1.205 ns at SS with 5% OCV and 36 ps, hold at FF with 8 ps, the port
+  budgets, layers, IR shares and cell ceilings of B0; die area at most
+  7,300 um2 for the partition and 87,000 um2 for the top.
+
+.. list-table:: Top outline of the compact derivative
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Item
+     - Derivation
+     - Value
+   * - Bump lattice
+     - 50 um pitch, anchored on the PLL centre as released: the two
+       ``VDD_PLL`` sites 25 um either side of it, a site kept only where its
+       whole 16 um pad lies on the die
+     - as released
+   * - Least width
+     - six bump columns with the PLL on the die's vertical centre line:
+       5 x 50 um + 16 um. A narrower die keeps four columns, 26 core sites
+       against B0's 40, and its VSS drop rises to about 2.2%, over the 1.6%
+       share
+     - 266.0 um
+   * - Die width
+     - 2 x 5 um port strips + 2 x 98.064 um partitions + 60.0 um spine,
+       266.128 um rounded up to the site grid
+     - 266.166 um
+   * - Least height
+     - 4:5 (0.78 to 0.82) at 266 um, which keeps seven bump rows
+     - 324.5 um
+   * - Die height
+     - 2 x 5 um strips + 4 x 74.25 um partitions + 3 channels of 6.0 um,
+       325.0 um rounded up to the row grid
+     - 325.080 um
+   * - Aspect and area
+     - 266.166 / 325.080; goal at most 87,000 um2, 7.4% under the released
+       94,000 um2
+     - 0.819, 86,525 um2
+   * - Bump sites
+     - six columns by seven rows; two ``VDD_PLL``, the rest VDD and VSS
+     - 42 (40 core), as B0
+
+.. list-table:: Partition outline of the compact derivative
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Item
+     - Derivation
+     - Value
+   * - Used area
+     - B0's routed partition (run B3): memories 2,062 um2, standard cells
+       2,031 um2, taps 58 um2
+     - 4,151 um2
+   * - Core
+     - 223 site steps of 0.432 um by 267 rows: about 60% utilized
+     - 96.336 x 72.09 um
+   * - Die
+     - core + 2 x 0.864 um by core + 2 x 1.08 um; goal at most 7,300 um2, 9.1%
+       under the released 8,030 um2
+     - 98.064 x 74.25 um (7,281 um2)
+   * - Rows below the memory row
+     - 72.09 um less the descriptor memories (42 um) and halo under the
+       SRAMs, less 3 x 16.8 um of register files and halo under their column
+     - 28 um and 19.7 um
+   * - Rows beside the memory row
+     - east of the register-file column and its halo: 97.2 - 77.148 - 2 um
+     - 18.1 um
+   * - Port pins
+     - 232 request and grant pins at two M4 tracks each below descriptor
+       memory 0
+     - 22.3 of 26.1 um
+
+The memory row, halos, pin channels and pin order are the released ones, flush
+with the north edge; the east column uses the same abstract mirrored. The
+utilization target of the derivative is 60% within a point, counted as in
+section Floorplan; its standard cells and taps fill about 60% of the row area
+against about 50% in B0.
+
+Placement and routing. The partition's placement density is set again for the
+fuller rows (section Sizes and margins has B0's). Routability is judged against
+B0's partition with the same scripts: global-route overflow of the first routes
+and after repair no worse than B0's, no gcell edge over its real capacity, and
+a detailed route with no violation. If the planned outline failed that, the
+fallback was four more rows at a time, 4.3 um more top height per step, up to
+an aspect of 0.78. Run C1 has the outcome: the overflow of the first routes
+stays above B0's at every outline tried, because the register-file column
+blocks M2 to M4 across 50 um of the narrower core; the README lists it as open.
+
+Power. With B0's 40 core bump sites and the same power, nearly all of it in the
+memories, the current per bump is that of B0. The top's drop of VDD, VSS and
+``VDD_PLL`` is checked on the grid stage, before placement, with the
+partitions' routed power and the PLL's 3 mW (``make top-grid-ir``), and again
+at sign-off. A partition's drop rises with its density, within its 0.4% share.
+``VDD_PLL`` keeps its two bumps and straps. On the compact top, pdngen counted
+from the core edge added a 0.5 um VDD and a 0.5 um VSS strap 0.06 um apart at
+the south and north edges, where M8 straps that wide need 0.5 um; the M8 lattice
+therefore starts one period below the core edge, so that the strap the edge
+cuts is trimmed instead (run C1). The lattice itself is unchanged.
+
+Clock and scan. Skew is at most 30 ps at each level, and the partitions'
+registers lie within 30 ps of the spine's at SS and FF; the partitions' clock
+pins are balanced again to the spine's insertion on the compact die. The 36
+chains stay within 10% of their mean, each chain's first and last flops near
+its scan pins.
