@@ -31,14 +31,28 @@ foreach inst [$block getInsts] {
   set step [ord::microns_to_dbu [expr {$x < $spine_x ? 2.0 : -2.0}]]
   set before [get_property $pin arrival_max_rise]
   set count 0
+  set last ""
   while {$count < 6} {
     set latency [get_property $pin arrival_max_rise]
     if {$mean - $target_gap - $latency < 10.0} break
     incr count
+    set short [expr {$mean - $target_gap - $latency}]
     set location [list [ord::dbu_to_microns [expr {$x + $count * $step}]] [ord::dbu_to_microns $y]]
-    lappend added [insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+    set last [insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
       -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clock_delay]
+    lappend added $last
     estimate_parasitics -placement
+  }
+  # BLOCK_BALANCE nearest: a last buffer that leaves the pin further past the target than it was short of it
+  # before comes out again
+  if {$::env(BLOCK_BALANCE) eq "nearest" && $count > 0} {
+    set over [expr {[get_property $pin arrival_max_rise] - ($mean - $target_gap)}]
+    if {$over > $short} {
+      remove_buffers [list $last]
+      set added [lrange $added 0 end-1]
+      incr count -1
+      estimate_parasitics -placement
+    }
   }
   puts [format "%s/clk: %.1f -> %.1f ps with %d buffers, spine mean %.1f ps" [$inst getName] $before \
     [get_property $pin arrival_max_rise] $count $mean]

@@ -97,6 +97,19 @@ $(T)/%: export ECO_HOLD_MARGIN := 24
 $(T)/%: export BLOCK_INSERTION := 207
 endif
 
+# the tree's delay buffers stop within 10 ps below the target or past it; nearest keeps whichever of the last two
+# counts lies nearer (the compact derivative)
+$(T)/%: export BLOCK_BALANCE := first
+ifeq ($(REVISION),compact)
+# the compact partition's mean clock insertion is 185.4 ps at SS (its sign-off figure), and at 200 ps with the
+# first count its registers lay 26 ps before the spine's to 16 ps after at SS in flat timing; u_sched_1's
+# weight_output then used 558.5 of its 540 ps, and the whole block's mean arrival, from which the bus ports
+# count, put bus_in hold at -3.9 ps at FF (run C2)
+$(T)/%: export BLOCK_INSERTION := 185
+$(T)/%: export BLOCK_BALANCE := nearest
+$(T)/%: export ECO_HOLD_MARGIN := 24
+endif
+
 ifeq ($(REVISION),b0)
 # revision B0's top tree came out deeper than revision A's (spine mean 535.5 ps at SS against 437.7), and at FF
 # its partitions' registers lie 10 to 23 ps before the spine's; flat timing counts the bus ports' budgets from
@@ -155,7 +168,7 @@ $(eval $(call top_stage,6_pins,$(T)/5_grid.odb,flow/top/pins.tcl,0,BUS_PIN_PITCH
 $(eval $(call top_stage,7_gplace,$(T)/6_pins.odb,flow/top/place.tcl,0,PLACE_DENSITY MATCHER_HEIGHT STATION_DEPTH PARTITION_HALO PLL_HALO))
 $(eval $(call top_stage,8_stitch,$(T)/7_gplace.odb,flow/common/scan_stitch.tcl,0,SCAN_CHAINS SCAN_FIRST_PORT))
 $(eval $(call top_stage,9_placed,$(T)/8_stitch.odb,flow/top/legalize.tcl flow/common/checks.tcl,0,MAX_FANOUT CASE_PORT_REPAIR CHECK_EXPECTED))
-$(eval $(call top_stage,10_cts,$(T)/9_placed.odb,flow/common/cts.tcl flow/top/block_clocks.tcl,0,CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_ARGS BLOCK_INSERTION BLOCK_DELAY_BUFFER SETUP_MARGIN HOLD_MARGIN))
+$(eval $(call top_stage,10_cts,$(T)/9_placed.odb,flow/common/cts.tcl flow/top/block_clocks.tcl,0,CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_ARGS BLOCK_INSERTION BLOCK_DELAY_BUFFER BLOCK_BALANCE SETUP_MARGIN HOLD_MARGIN))
 $(eval $(call top_stage,11_groute,$(T)/10_cts.odb,flow/common/global_route.tcl,1,ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN))
 $(eval $(call top_stage,12_droute,$(T)/11_groute.odb,flow/common/detail_route.tcl $(ROUTED_REPAIR_HOOK),1,FILL_CELLS SETUP_MARGIN HOLD_MARGIN))
 $(eval $(call top_stage,13_eco,$(T)/12_droute.odb,flow/top/eco.tcl,1,ECO_MODE ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS))
