@@ -67,6 +67,7 @@ compact-signoff:
 	  else failed="$$failed $$name"; echo "FAILED $$name"; tail -5 $(COMPACT_LOG)/$$name.log; fi; }; \
 	check power-sources $(COMPACT_MAKE) top-power-check; \
 	check grid-ir $(COMPACT_MAKE) top-grid-ir; \
+	check grid-ir-damaged $(COMPACT_MAKE) top-grid-ir-bad; \
 	check routability python3 tools/route_figures.py --reference-file flow/compact/b0_route_figures.json \
 	  $(COMPACT)/input_scheduler; \
 	check signoff-input_scheduler_compact signoff run signoff/input_scheduler_compact.toml $(COMPACT_SIGNOFF_ARGS) $(SIGNOFF_J); \

@@ -222,6 +222,18 @@ top-grid-ir: $(T)/5_grid.odb $(BUILD)/input_scheduler/reports/10_final.power.txt
 	  $(call stage,flow/top/grid_ir.tcl,$(T)/logs/grid_ir.log)
 	cat $(T)/grid_ir/report.txt
 
+# the same check with each partition drawing ten times its routed power must fail
+top-grid-ir-bad: $(T)/5_grid.odb $(BUILD)/input_scheduler/reports/10_final.power.txt flow/top/grid_ir.tcl
+	mkdir -p $(T)/grid_ir_bad
+	awk '/^Total/ { $$5 = sprintf("%.3e", $$5 * 10) } { print }' $(BUILD)/input_scheduler/reports/10_final.power.txt \
+	  > $(T)/grid_ir_bad/power.txt
+	grep '^Total' $(T)/grid_ir_bad/power.txt
+	export IN_DB=$(T)/5_grid.odb PARTITION_POWER=$(T)/grid_ir_bad/power.txt \
+	  SOURCES=$(T)/reports/power_sources.toml PLL_POWER_MW=3.0 SUPPLY_VOLTS=0.7 IR_SHARE_PCT=$(GRID_IR_SHARE_PCT) \
+	  IR_SHARE_PLL_PCT=$(GRID_IR_SHARE_PCT) IR_REPORT=$(T)/grid_ir_bad/report.txt; \
+	  ! $(PNR) -log $(T)/logs/grid_ir_bad.log flow/top/grid_ir.tcl > /dev/null 2>&1
+	grep FAIL $(T)/grid_ir_bad/report.txt
+
 # the [power] sources of the sign-off configuration come from the grid stage's bump map; the committed copy
 # must equal what the floorplan gives
 TOP_SIGNOFF_CONFIG ?= signoff/pigfish_arb.toml
@@ -233,7 +245,7 @@ top-power-check: $(T)/5_grid.odb
 .PHONY: top-synth top-floorplan top-scan top-macros top-grid top-pins top-gplace top-stitch top-place top-cts \
   top-groute top-droute top-eco top-finish top-views top-picture top-check top-check-bad top-check-routed \
   top-check-routed-bad top-clean \
-  top-power-sources top-power-check top-grid-ir top-chains pigfish_arb-synth
+  top-power-sources top-power-check top-grid-ir top-grid-ir-bad top-chains pigfish_arb-synth
 top-synth pigfish_arb-synth: $(T)/1_synth.v
 top-floorplan: $(T)/2_floorplan.odb
 top-scan: $(T)/3_scan.odb
