@@ -47,6 +47,22 @@ input_scheduler_b0,setup_slack_ns,0.022519
 input_scheduler_b0,synth_cells,11825
 input_scheduler_b0,timed_endpoints,17850
 input_scheduler_b0,wire_length_um,96553.8
+input_scheduler_compact,bench_cycles,12111
+input_scheduler_compact,bench_grants_per_slot,16
+input_scheduler_compact,bench_workload_end_ns,14985.1
+input_scheduler_compact,bench_workload_start_ns,7279.5
+input_scheduler_compact,cell_area_um2,2026.98
+input_scheduler_compact,core_area_um2,6944.86
+input_scheduler_compact,die_area_um2,7281.25
+input_scheduler_compact,excepted_endpoints,0
+input_scheduler_compact,exceptions,4
+input_scheduler_compact,hold_slack_ns,0.004895
+input_scheduler_compact,period_ns,1.205
+input_scheduler_compact,power_mw,31.9738
+input_scheduler_compact,setup_slack_ns,0.014971
+input_scheduler_compact,synth_cells,11825
+input_scheduler_compact,timed_endpoints,17850
+input_scheduler_compact,wire_length_um,98789.4
 input_scheduler_eco1,bench_cycles,12111
 input_scheduler_eco1,bench_grants_per_slot,16
 input_scheduler_eco1,bench_workload_end_ns,14985.1
@@ -114,6 +130,23 @@ pigfish_arb_b0,setup_slack_ns,0.048973
 pigfish_arb_b0,synth_cells,4398
 pigfish_arb_b0,timed_endpoints,18407
 pigfish_arb_b0,wire_length_um,287961
+pigfish_arb_compact,bench_cycles,12111
+pigfish_arb_compact,bench_grants_per_slot,16
+pigfish_arb_compact,bench_workload_end_ns,14985.1
+pigfish_arb_compact,bench_workload_start_ns,7279.5
+pigfish_arb_compact,cell_area_um2,1264.73
+pigfish_arb_compact,core_area_um2,85887.9
+pigfish_arb_compact,die_area_um2,86525.2
+pigfish_arb_compact,excepted_endpoints,120
+pigfish_arb_compact,exceptions,13
+pigfish_arb_compact,hold_slack_ns,0.018712
+pigfish_arb_compact,max_delays_ns,1.205
+pigfish_arb_compact,period_ns,6.4
+pigfish_arb_compact,power_mw,266.369
+pigfish_arb_compact,setup_slack_ns,0.059382
+pigfish_arb_compact,synth_cells,4400
+pigfish_arb_compact,timed_endpoints,18407
+pigfish_arb_compact,wire_length_um,280551
 pigfish_arb_eco1,bench_cycles,12111
 pigfish_arb_eco1,bench_grants_per_slot,16
 pigfish_arb_eco1,bench_workload_end_ns,14985.1
