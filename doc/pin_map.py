@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Pin map of the routed top from its DEF, as a reStructuredText table.
 
-usage: doc/pin_map.py DEF [DOCUMENT]
+usage: doc/pin_map.py DEF [DOCUMENT [NAME]]
 
-With a document, the text between its two pin-map markers is replaced.
+With a document, the text between its two pin-map markers is replaced; with a name, between the markers of
+that name (".. pin map of NAME, generated" and ".. end of pin map of NAME"), so that a document can hold the
+maps of several layouts.
 """
 import re
 import sys
@@ -167,14 +169,17 @@ def table(die, signals, supplies):
 
 
 def main():
-    if len(sys.argv) not in (2, 3):
+    if len(sys.argv) not in (2, 3, 4):
         sys.exit(__doc__.strip())
     text = table(*read_pins(sys.argv[1]))
     if len(sys.argv) == 2:
         sys.stdout.write(text)
         return
     document = open(sys.argv[2]).read()
-    start, stop = document.index(BEGIN), document.index(END)
+    begin, end = BEGIN, END
+    if len(sys.argv) == 4:
+        begin, end = f".. pin map of {sys.argv[3]}, generated", f".. end of pin map of {sys.argv[3]}"
+    start, stop = document.index(begin), document.index(end)
     start = document.index("\n", start) + 1
     open(sys.argv[2], "w").write(document[:start] + "\n" + text + "\n" + document[stop:])
 
