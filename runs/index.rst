@@ -499,3 +499,24 @@ and the fix.
      - 0
      - as R4 and B3
      - R8: make signoff and make release over every released design
+   * - C1
+     - input_scheduler, both
+     - compact derivative: partition at 267 rows with densities 0.78, 0.75, 0.70, 0.66 and at 271, 275 and 279 rows; M8 edge straps of the top; density 0.66 kept, first-route overflow above B0's at every outline
+     - +11.4 (flow, 0.66)
+     - 0
+     - +5.7 (flow, 0.66)
+     - 9,622 tracks first routes, 143 after repair (B0 8,319 / 228)
+     - 0 (partition); 2 on the first top, then 0
+     - 98.06 x 74.25 and 266.17 x 325.08
+     - C1: the compact derivative's outline, placement density and power grid
+   * - C2
+     - both
+     - compact derivative, partition clock pins at 185 ps with the nearer count: both levels SIGNOFF PASS with figures recorded; every own check passes but routability's first routes
+     - +15.0 and +59.4 (sign-off)
+     - 0
+     - +4.9 and +18.7 (sign-off)
+     - as C1 (partition)
+     - 0
+     - 98.06 x 74.25 and 266.17 x 325.08
+     - C2: the compact derivative signed off, against revision B0
+
