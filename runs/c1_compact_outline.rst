@@ -155,6 +155,12 @@ is 3.9 um narrower and 4.3 um lower, so its rows beside the column (18.1 um agai
 did not bring the figure to B0's. The router's own iterations then clear it (23 tracks left against B0's
 188, none over the real capacity), and the detailed route is clean.
 
+The partition's 48 spine-edge pins lie on the east edge from y = 28.6 to 64.9 um, all of them beside the
+register-file column (y = 22.75 um to the core's top), as in B0; the logic behind them lies west of the
+column, so their nets are among those that cross it first and go round it after. Placing those pins below
+the column would shorten that detour, but it changes the released pin plan, which the derivative keeps, and
+was not tried.
+
 Decision: the planned outline, which meets both die-area goals, with placement density 0.66. The overflow of
 the first routes (9,622 against 8,319) is an unmet routability criterion of the derivative, listed in the
 README with this cause; the overflow after repair (143 against 228), the edges and the detailed route meet
