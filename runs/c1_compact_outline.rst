@@ -156,8 +156,8 @@ did not bring the figure to B0's. The router's own iterations then clear it (23 
 188, none over the real capacity), and the detailed route is clean.
 
 The partition's 48 spine-edge pins lie on the east edge from y = 28.6 to 64.9 um, all of them beside the
-register-file column (y = 22.75 um to the core's top), as in B0; the logic behind them lies west of the
-column, so their nets are among those that cross it first and go round it after. Placing those pins below
+register-file column (y = 22.75 um to the core's top), as in B0, so every net between them and logic west
+of the column has to go round it. Placing those pins below
 the column would shorten that detour, but it changes the released pin plan, which the derivative keeps, and
 was not tried.
 
