@@ -2,8 +2,9 @@
 # total of its own routed layout's power report (PARTITION_POWER), the PLL the specification's PLL_POWER_MW, fed
 # at the bump map's feed points (1 um squares). The spine's own cells are not placed yet and are left out (about 10 mW of the block's
 # 266 mW in revision B0); the report says so. Fails where a rail's drop is over its share of the supply.
+# It also counts the sites of the grid stage's bump map (BUMP_MAP) against BUMP_SITES.
 # Inputs: IN_DB (the grid stage), PARTITION_POWER (a power report), SOURCES (the grid stage's [power] fragment),
-# PLL_POWER_MW, SUPPLY_VOLTS, IR_SHARE_PCT (VDD and VSS), IR_SHARE_PLL_PCT, IR_REPORT
+# BUMP_MAP, BUMP_SITES, PLL_POWER_MW, SUPPLY_VOLTS, IR_SHARE_PCT (VDD and VSS), IR_SHARE_PLL_PCT, IR_REPORT
 define_corners typical
 foreach lib [concat $::env(LIB_TYPICAL) $::env(MACRO_LIBS_TYPICAL)] {
   read_liberty -corner typical $lib
@@ -54,10 +55,23 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
+# bump sites of the grid stage's bump map, which must number BUMP_SITES, two of them VDD_PLL
+set channel [open $::env(BUMP_MAP)]
+set sites [dict create]
+foreach line [lrange [split [string trim [read $channel]] \n] 1 end] {
+  dict incr sites [lindex [split $line \t] 0]
+}
+close $channel
+set site_count [tcl::mathop::+ {*}[dict values $sites]]
+set site_text [join [lmap {net count} $sites {format "%s %d" $net $count}] ", "]
+set sites_ok [expr {$site_count == $::env(BUMP_SITES) && [dict exists $sites VDD_PLL] && [dict get $sites VDD_PLL] == 2}]
+
 set report [open $::env(IR_REPORT) w]
 puts $report "# grid-stage static drop at TT: $copies partitions at [format %.2f [expr {$partition_watts * 1e3}]] mW each,\
   the PLL at $::env(PLL_POWER_MW) mW; $unplaced unplaced cells of the spine left out"
-set failed 0
+set failed [expr {!$sites_ok}]
+puts $report [format "%s bumps: %d sites (%s), %d expected with two VDD_PLL" [expr {$sites_ok ? "pass" : "FAIL"}] \
+  $site_count $site_text $::env(BUMP_SITES)]
 foreach {net volts share} [list VDD $::env(SUPPLY_VOLTS) $::env(IR_SHARE_PCT) VSS 0.0 $::env(IR_SHARE_PCT) \
     VDD_PLL $::env(SUPPLY_VOLTS) $::env(IR_SHARE_PLL_PCT)] {
   if {![dict exists $sources $net]} {

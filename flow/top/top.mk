@@ -211,14 +211,17 @@ $(T)/reports/scan_chains_all.txt: $(T)/8_stitch.odb flow/top/chain_report.tcl
 	tail -1 $@
 
 # static drop of VDD, VSS and VDD_PLL on the grid stage, before placement, with each partition's routed power
-# (own check; the top's share of the rail budget is 1.6% on every net, and the PLL draws the specification's
-# 3 mW)
+# and the bump map's site count (own check; the top's share of the rail budget is 1.6% on every net, and the PLL
+# draws the specification's 3 mW)
 GRID_IR_SHARE_PCT := 1.6
+# bump sites of every outline so far: six columns by seven rows (B0 and the compact derivative)
+BUMP_SITES := 42
 top-grid-ir: $(T)/5_grid.odb $(BUILD)/input_scheduler/reports/10_final.power.txt flow/top/grid_ir.tcl
 	mkdir -p $(T)/grid_ir
 	export IN_DB=$(T)/5_grid.odb PARTITION_POWER=$(BUILD)/input_scheduler/reports/10_final.power.txt \
 	  SOURCES=$(T)/reports/power_sources.toml PLL_POWER_MW=3.0 SUPPLY_VOLTS=0.7 IR_SHARE_PCT=$(GRID_IR_SHARE_PCT) \
-	  IR_SHARE_PLL_PCT=$(GRID_IR_SHARE_PCT) IR_REPORT=$(T)/grid_ir/report.txt; \
+	  IR_SHARE_PLL_PCT=$(GRID_IR_SHARE_PCT) IR_REPORT=$(T)/grid_ir/report.txt BUMP_MAP=$(T)/reports/bumps.tsv \
+	  BUMP_SITES=$(BUMP_SITES); \
 	  $(call stage,flow/top/grid_ir.tcl,$(T)/logs/grid_ir.log)
 	cat $(T)/grid_ir/report.txt
 
@@ -230,7 +233,8 @@ top-grid-ir-bad: $(T)/5_grid.odb $(BUILD)/input_scheduler/reports/10_final.power
 	grep '^Total' $(T)/grid_ir_bad/power.txt
 	export IN_DB=$(T)/5_grid.odb PARTITION_POWER=$(T)/grid_ir_bad/power.txt \
 	  SOURCES=$(T)/reports/power_sources.toml PLL_POWER_MW=3.0 SUPPLY_VOLTS=0.7 IR_SHARE_PCT=$(GRID_IR_SHARE_PCT) \
-	  IR_SHARE_PLL_PCT=$(GRID_IR_SHARE_PCT) IR_REPORT=$(T)/grid_ir_bad/report.txt; \
+	  IR_SHARE_PLL_PCT=$(GRID_IR_SHARE_PCT) IR_REPORT=$(T)/grid_ir_bad/report.txt BUMP_MAP=$(T)/reports/bumps.tsv \
+	  BUMP_SITES=$(BUMP_SITES); \
 	  ! $(PNR) -log $(T)/logs/grid_ir_bad.log flow/top/grid_ir.tcl > /dev/null 2>&1
 	grep FAIL $(T)/grid_ir_bad/report.txt
 
