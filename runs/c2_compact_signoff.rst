@@ -35,6 +35,13 @@ Verdicts
    SIGNOFF PASS input_scheduler_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS pigfish_arb_compact: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+With the release bars (``signoff run --release``, after the figures were recorded, on the same layouts):
+
+.. code-block:: text
+
+   SIGNOFF PASS input_scheduler_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pigfish_arb_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Own checks: power sources, grid-stage drop and its damaged case, four-state power-up, 72 random starts, scan
 shift of the partition and all 36 chains, the capture cycle and its self-test, flat timing with ``scan_en``
 timed, the view check at SS, TT and FF and its self-test, the PLL keep-out and its self-test, and 19 of 19
