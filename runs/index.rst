@@ -519,4 +519,14 @@ and the fix.
      - 0
      - 98.06 x 74.25 and 266.17 x 325.08
      - C2: the compact derivative signed off, against revision B0
+   * - R9
+     - all
+     - ``make signoff`` over every released design and the compact derivative in a clean checkout of c44d939, then ``make release``: every released layout byte for byte as in R8, the derivative's as C2; verdicts as R8 and the derivative PASS at both levels; own checks all pass but ECO 1's listed clock arrivals and the derivative's listed first-route overflow
+     - as R8 and C2
+     - 0
+     - as R8 and C2
+     - as C2 (derivative)
+     - 0
+     - as R8 and C2
+     - R9: make signoff over every released design and the compact derivative, then make release
 
