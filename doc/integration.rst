@@ -870,6 +870,15 @@ the figures below, from its release run.
   nanometres, so the PLL stays on the die's vertical centre line. The chip
   takes the sites from the grid stage's bump map (``reports/bumps.tsv``) and
   the sign-off configuration's feed points.
+- Clock: in flat timing of run C2 the spine's registers arrive 680.4 ps (SS)
+  and 385.6 ps (FF) after the edge at ``scan_clk``, and the partitions' means
+  lie from 679.9 to 696.3 ps at SS and from 374.1 to 380.0 ps at FF. The chip
+  reads the offset of ``core_clk_out`` from the derivative's timing views.
+- Scan: the chains are B0's (571 and 572 flops per partition chain, 364 and
+  365 in the spine), so B0's chain table serves.
+- Power: 266.4 mW at TT; static drop at sign-off VDD 1.32%, VSS 1.40%,
+  ``VDD_PLL`` 0.61% of the top's 1.6% share, and 0.19% in the partition
+  (estimates, as below).
 - Pins: the same edges, layers, order and pitches as B0; positions follow the
   smaller outline. The map below is read from the derivative's routed top.
 
