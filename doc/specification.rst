@@ -1689,8 +1689,10 @@ utilization target of the derivative is 60% within a point, counted as in
 section Floorplan; its standard cells and taps fill about 60% of the row area
 against about 50% in B0.
 
-Placement and routing. The partition's placement density is set again for the
-fuller rows (section Sizes and margins has B0's). Routability is judged against
+Placement and routing. The partition's placement density, 0.62 in B0, is set
+again for the fuller rows: the placer's minimum feasible density rises from
+0.450 to 0.547, and 0.66 is the setting at which the overflow after repair
+stays within B0's and timing closes (run C1). Routability is judged against
 B0's partition with the same scripts: global-route overflow of the first routes
 and after repair no worse than B0's, no gcell edge over its real capacity, and
 a detailed route with no violation. If the planned outline failed that, the
