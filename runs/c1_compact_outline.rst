@@ -157,7 +157,8 @@ did not bring the figure to B0's. The router's own iterations then clear it (23 
 
 The partition's 48 spine-edge pins lie on the east edge from y = 28.6 to 64.9 um, all of them beside the
 register-file column (y = 22.75 um to the core's top), as in B0, so every net between them and logic west
-of the column has to go round it. A trial after run C2 (a scratch copy of the flow, pins evenly spread from y = 2.08 to 19.75 um below the
+of the column has to go round it. A trial after run C2 (``runs/c1_east_pins_trial.patch``, the diff of a scratch copy of the flow, applied with
+``git apply`` before ``make compact-partition``: pins evenly spread from y = 2.08 to 19.75 um below the
 column, everything else as kept) gave 8,781 tracks of first-route overflow, 118 after repair, a clean
 detailed route and +11.6 ps of setup in the flow: 9% less, still above B0's 8,319. It changes the released
 pin plan, which the derivative keeps, and was not taken.
