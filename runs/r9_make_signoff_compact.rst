@@ -55,3 +55,23 @@ listed clock arrivals.
 The bump-site count of the grid-stage check was added after this run (commit after c44d939); on these
 layouts, byte for byte the same in the working tree, it gives 42 sites (VDD 20, VSS 20, ``VDD_PLL`` 2) for both
 B0 and the derivative.
+
+Release bars (make release)
+---------------------------
+
+``make release`` on the same build folder, ten configurations four at a time, took 1 h 22 min:
+
+.. code-block:: text
+
+   SIGNOFF FAIL input_scheduler (not signed off): 28 passed; failed: mutants
+   SIGNOFF FAIL pigfish_arb (not signed off): 29 passed; failed: levels
+   SIGNOFF PASS input_scheduler_eco1: 30 passed
+   SIGNOFF FAIL pigfish_arb_eco1 (not signed off): 30 passed; failed: frozen
+   SIGNOFF FAIL input_scheduler_112g (not signed off): 28 passed; failed: mutants
+   SIGNOFF FAIL pigfish_arb_112g (not signed off): 29 passed; failed: levels
+   SIGNOFF PASS input_scheduler_b0: 29 passed
+   SIGNOFF PASS pigfish_arb_b0: 30 passed
+   SIGNOFF PASS input_scheduler_compact: 29 passed
+   SIGNOFF PASS pigfish_arb_compact: 30 passed
+
+Each FAIL is on an item listed in ``signoff/pending`` alone, as in run R8; ``make release`` exits 1 on them.
