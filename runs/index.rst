@@ -529,4 +529,13 @@ and the fix.
      - 0
      - as R8 and C2
      - R9: make signoff over every released design and the compact derivative, then make release
-
+   * - R10
+     - pigfish_arb_eco1
+     - the sign-off command's frozen check of ECO 1's top alone, version 1.6d, on R9's layouts: still refused (start layout equal to the final one)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as R9
+     - R10: ECO 1's frozen check tried again
