@@ -10,8 +10,8 @@ port of ECO 1 (release 1.2), were reviewed the same way, cases E1-1 to E1-5,
 as were the clock balance of ECO 1 (release 1.2.1, case G-3), the 112G
 grade (release 1.3, cases G-1 and G-2), the releases as landed before
 revision B0 (release 1.4, cases H-1 and H-2), the judgement of a surviving
-mutant of B0 (case I-1) and the plan of the compact derivative (release 1.5,
-cases C-1 to C-4).
+mutant of B0 (case I-1), the plan of the compact derivative (release 1.5,
+cases C-1 to C-4) and the hand-off documentation (case J-1).
 ECO 1 was then built with the limit kept as the headroom limit - use and written
 one cycle after its decode (the specification, section ECO 1), which the rows
 take into account.
@@ -360,9 +360,9 @@ Testbench runs are named by their plusargs. Every testbench run compares each
        and port 0 has priority at the load, so the mutant changes only an
        undefined value.
      - low
-     - The README's judged survivors say so and why; no bench change.
-     - None beyond the text (README, Release 1.4, and the derivative's
-       survivors, run C2).
+     - The judged survivors say so and why; no bench change.
+     - None beyond the text (release notes, section Surviving partition
+       mutants, which covers B0's and the derivative's survivors, run C2).
    * - C-1
      - A first draft sized the compact top at 257.5 x 319.7 um and scaled
        the drop by area. With the lattice anchored on the PLL centre and a
@@ -391,7 +391,7 @@ Testbench runs are named by their plusargs. Every testbench run compares each
        sign-off and in run C1: after repair, edges and detailed route pass;
        the overflow of the first routes stays above B0's at the planned
        outline and at every fallback step (cause: the register-file column),
-       listed as open in the README.
+       listed as open in the README and the release notes.
    * - C-3
      - A draft counted 4,112 um2 of used area, not 4,151 um2, and 26.7 um
        of rows under the whole memory row, while the register-file column
@@ -410,8 +410,21 @@ Testbench runs are named by their plusargs. Every testbench run compares each
      - The specification (section The compact derivative) and the README
        state the departure and its reason, with the own target 60% within a
        point for the derivative; B0 keeps 53%.
-     - The README's targets table of the derivative, 53% shown as not held
-       and why; the target check with the derivative's bounds (run C2).
+     - The derivative's targets table (release notes, section Release 1.5),
+       53% shown as not held and why; the target check with the
+       derivative's bounds (run C2).
+   * - J-1
+     - The README had grown to 792 lines with six release sections, each
+       with its own targets table, survivor analyses and CI timings, so the
+       one table of targets against measured results that the requirements
+       ask for was hard to find for the design of record.
+     - low
+     - The README is cut to what the requirements ask for: the design, one
+       picture, B0's targets table, the released designs with their
+       verdicts, what is open, building, tools and the repository. Each
+       release's detail moves to the release notes, the survivor analyses
+       are given once, and CI's timings move to the tests' notes.
+     - None beyond the text.
 
 Points recomputed and found to hold in the review:
 

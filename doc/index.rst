@@ -10,4 +10,6 @@ The `interface <interface.rst>`_ gives every port of ``pigfish_arb`` and
 ports. The `integration notes <integration.rst>`_ give the clocks, resets, port
 budgets, pin map, bumps and PLL supply, layers, scan chains and hand-off views
 that chip integration needs, and the `design review <design_review.rst>`_ lists
-the findings on the plan with their fixes and the tests that cover them.
+the findings on the plan with their fixes and the tests that cover them. The
+`release notes <releases.rst>`_ give each release's changes, commit, runs,
+verdicts, targets and open items.

@@ -14,9 +14,9 @@ and T12 (top) and from those sign-off runs unless another run is named; the
 design of record from release 1.4 is revision B0 (section Revision B0). The release runs R2
 of release 1.0 and R4 of release 1.1 rebuilt both layouts unchanged from a
 clean checkout. Revision A is not signed off: its sign-off is open on the
-partition's mutant score alone (the README, section Release 1.1). Revision B0,
-the design of record from release 1.4, is signed off at both levels (the
-README, section Release 1.4).
+partition's mutant score alone (release notes, section Release 1.1). Revision
+B0, the design of record from release 1.4, is signed off at both levels
+(release notes, section Release 1.4).
 
 Clocks
 ------
@@ -673,9 +673,14 @@ stages compared with the values that the RTL gives, 3,779 bits in all.
 Views handed over
 -----------------
 
-``make handoff`` writes the views of each level to ``build/handoff/<level>/``,
-named after the level (``pigfish_arb`` or ``input_scheduler``), and those of
-the PLL to ``build/handoff/quadrant_pll/``.
+``make handoff`` writes the views of revision B0 to ``build/handoff/b0/`` and
+those of the compact derivative to ``build/handoff/compact/``. ``make handoff
+HANDOFF_REVISION=a`` writes revision A as released in 1.1 to
+``build/handoff/a/``, and ``HANDOFF_ECO=eco1`` or ``HANDOFF_GRADE=112g`` the
+design after ECO 1 or the 112G grade, with the grade's PLL model, to folders
+of those names. In each folder the views of a level are in ``<level>/``, named
+after the level (``pigfish_arb`` or ``input_scheduler``), and those of the PLL
+in ``quadrant_pll/``, with a manifest beside them.
 
 .. list-table::
    :header-rows: 1

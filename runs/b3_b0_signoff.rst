@@ -31,7 +31,8 @@ SS, TT and FF. The partition's worst hold is now a ``scan_en`` path in ``shift``
 +7.3 ps at FF from the port to a select pin, with the partition's 50 ps hold budget outside.
 
 The mutant draw over B0's RTL is the draw over ECO 1's patched RTL (runs E1 and E2): the survivors are
-draws 3, 5, 7 and 14 of all and 91 and 102 of control, judged in the README (section Release 1.4).
+draws 3, 5, 7 and 14 of all and 91 and 102 of control, judged in the release notes (section Surviving
+partition mutants).
 
 Own checks
 ----------

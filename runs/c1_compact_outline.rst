@@ -164,8 +164,8 @@ detailed route and +11.6 ps of setup in the flow: 9% less, still above B0's 8,31
 pin plan, which the derivative keeps, and was not taken.
 
 Decision: the planned outline, which meets both die-area goals, with placement density 0.66. The overflow of
-the first routes (9,622 against 8,319) is an unmet routability criterion of the derivative, listed in the
-README with this cause; the overflow after repair (143 against 228), the edges and the detailed route meet
+the first routes (9,622 against 8,319) is an unmet routability criterion of the derivative, listed as open
+in the README and with this cause in the release notes and ``signoff/pending``; the overflow after repair (143 against 228), the edges and the detailed route meet
 theirs. A fallback step would have cost the partition goal at once (271 rows: 98.064 x 75.33 um,
 7,387 um2 against 7,300) without meeting the criterion.
 
