@@ -3,7 +3,8 @@ pigfish-arb release notes
 
 These notes give each release of pigfish-arb, newest first: what it changed and why, its commit and the runs
 that made its figures, the verdicts of the sign-off command, its targets, and what stayed open. Each run named
-here has a record under its name in ``runs/``, and each item still open is a row of ``signoff/pending``.
+here is a row of the run table in ``runs/``, most with a record of their own, and each item still open is a
+row of ``signoff/pending``.
 Revision B0 (release 1.4) is the design of record. The partition's surviving mutants are the same few kinds
 in revision A, the 112G grade, revision B0 and the compact derivative, and they are judged once, in section
 Surviving partition mutants.
