@@ -268,7 +268,7 @@ per slot, of any type, whether it is used or discarded.
        Bits 5:3 must be 0, except in the buffer limit word of ECO 1.
    * - 8:6
      - Deadline class
-     - Class index for a class offset, 0 for the PLL settings
+     - Class index for a class offset, must be 0 for the PLL settings
    * - 22:9
      - Line-card buffer handle, bits 13:0
      - Value (14 bits)
@@ -391,7 +391,11 @@ grants bring the use below the limit.
 
 ``req_flush[p]`` is high exactly in the cycles in which the scheduling logic is
 in reset. All 16 ports raise and drop it in the same cycle. Its rise voids every
-word accepted and not yet granted. The line card may reuse or resend the handles
+cell request accepted and not yet granted, and every class offset and buffer
+limit word accepted and not yet in effect. A PLL settings word that the spine
+has frozen before the rise is applied (section PLL settings sequence), unless
+``rst_n`` has fallen. Every other settings word accepted before the rise is
+lost. The line card may reuse or resend the handles
 of voided cell requests, and must write the class offsets again, because the
 scheduling reset clears them to 0. ``req_ready`` is low while ``req_flush`` is
 high, and high in the first cycle after it, so a port accepts a request in the
@@ -476,11 +480,22 @@ at the ports as follows.
 
 The reset ends once lock has been high for 64 consecutive ``ref_clk`` cycles
 after an initial 32 cycles in which lock is ignored, so it lasts at least 96
-``ref_clk`` cycles (614.4 ns) from the load of the control register. If lock
+``ref_clk`` cycles (614.4 ns) from the load of the control register. Lock
+passes a two-flop synchroniser, so the reference side sets its stable flag at
+the 66th rising edge of ``ref_clk`` after lock rises, or 64 edges after the
+ignored cycles end if lock rose within them. ``req_flush`` falls at the seventh
+rising edge of ``core_clk`` after that ``ref_clk`` edge. After a load the
+reference side also acknowledges the word one ``ref_clk`` cycle after it sets
+the flag, and ``req_flush`` then falls at the seventh rising edge of
+``core_clk`` after the acknowledge. Each crossing can take one cycle more when
+its synchroniser resolves late. If lock
 has not been stable within 4,096 ``ref_clk`` cycles (26.2 us) of the load, the
 control register returns to 85/16 and the wait starts again. The block then
 resumes at 830.078 MHz without ``rst_n``. A setting that the PLL never locks to
 therefore costs one timeout and one relock at 85/16.
+
+In ``capture`` a settings word asserts no scheduling reset, and whether it
+reaches the control register is free.
 
 In the 112G grade a settings word is accepted when M is at least 1, N is at
 least 2M and 16N is at most 90M, so 90/16 (878.906 MHz from the 156.25 MHz
@@ -494,23 +509,26 @@ Resets
 
 ``rst_n`` resets the whole block. Its assertion is asynchronous.
 ``req_flush`` rises and ``req_ready`` falls at the fourth rising edge of
-``core_clk`` after ``rst_n`` falls, provided the clock runs. The control
+``core_clk`` after ``rst_n`` falls, provided the clock runs. In ``capture`` the
+edges counted here and at power-up are those of ``scan_clk`` at
+``core_clk_out``. The control
 register returns to 85/16 at once. When the PLL ran at another setting, the
 clock can therefore change before ``req_flush`` rises, and a grant in those
 cycles is not guaranteed. After ``rst_n`` rises, the block waits for the PLL
 as after a settings change and starts with cycle 0 of slot 0. At power-up
 ``req_ready``, ``req_flush`` and ``grant_valid`` are defined from the fifth
-rising edge of ``core_clk_out`` with ``rst_n`` low. One edge more than after a
-running reset is allowed because the reset synchronizer can power up low, and
+rising edge of ``core_clk_out`` with ``rst_n`` low, also when ``rst_n`` has
+risen before it. One edge more than after a running reset is allowed because
+the reset synchronizer can power up low, and
 the scheduling reset then takes hold at the first clock edge instead of when
 ``rst_n`` falls. The PLL model holds ``clk_out`` low until the PLL first locks.
 
 The scheduling reset alone is asserted by a settings change and by a loss of
 lock. The ports see ``req_flush`` high and ``req_ready`` and ``grant_valid`` low
-for its length. It voids every accepted word not yet granted, clears the class
-offsets, the round-robin pointers and the slot time, and keeps the PLL control
-register. A loss of lock is asynchronous, so the cycle in which ``req_flush``
-rises after it is not fixed. The timeout of 4,096 ``ref_clk`` cycles runs only
+for its length. It voids the accepted words named in section Ready and flush,
+clears the class offsets, the round-robin pointers and the slot time, and keeps
+the PLL control register. A loss of lock is asynchronous, so the cycle in which
+``req_flush`` rises after it is not fixed. The timeout of 4,096 ``ref_clk`` cycles runs only
 after a load of the control register. After a loss of lock at any other time
 the reset lasts until lock has been stable again, so a loss of lock that never
 recovers needs ``rst_n``.
@@ -557,9 +575,17 @@ follows.
        uses the new offset, also for cells accepted before slot s. Head
        deadlines loaded in slot s + 1 or earlier keep the old one.
    * - ``rst_n`` soon after a settings word is accepted, or during its
-       transfer
+       transfer, or a settings word accepted between the fall of ``rst_n`` and
+       the rise of ``req_flush``
      - The transfer is abandoned and the control register returns to 85/16.
-       The new setting is lost.
+       The new setting is lost. For a word accepted in cycle t and ``rst_n``
+       falling in cycles t + 1 to t + 8, ``req_flush`` rises at t + 9 or at the
+       fourth edge after the fall, whichever comes first.
+   * - ``rst_n`` falling in the last three cycles of a scheduling reset
+     - A release already in the three reset stages still comes out, so
+       ``req_flush`` can fall for one to three cycles with ``req_ready`` high,
+       and words can be accepted. ``req_flush`` rises again at the fourth edge
+       after the fall and voids them.
    * - A loss of lock during a settings transfer
      - The transfer goes on. The scheduling reset ends when lock is stable at
        the new setting, or at 85/16 after a timeout.
