@@ -49,7 +49,7 @@ $(BUILD)/input_scheduler/views/input_scheduler_%.sdc: $(BUILD)/input_scheduler/1
 # The kit has one set of extraction rules, so each level has one extraction, which serves every corner.
 # make handoff hands over revision B0, the design of record, and the compact derivative (release 1.5), each in a
 # folder of its own under build/handoff; HANDOFF_REVISION=a revision A as released (1.1), HANDOFF_ECO=eco1
-# revision A after ECO 1, and HANDOFF_GRADE=112g the 112G grade with its PLL model
+# revision A after ECO 1, and HANDOFF_GRADE=112g the 112G grade, each with the PLL model of its sources
 HANDOFF := $(BUILD)/handoff
 HANDOFF_PARTITION := $(foreach f,final.gds final.v final.spef views/input_scheduler.lef \
   $(foreach c,ss tt ff,views/input_scheduler_$(c).lib) $(foreach m,func shift capture,views/input_scheduler_$(m).sdc),$(BUILD)/input_scheduler/$(f))
@@ -65,7 +65,7 @@ handoff:
 # one design's views: a for revision A (built in the main folder), else the name of its build folder
 HANDOFF_ONE :=
 HANDOFF_OUT := $(HANDOFF)/$(HANDOFF_ONE)
-HANDOFF_PLL_MODEL := $(if $(filter 112g,$(HANDOFF_ONE)),$(addprefix $(BUILD)/112g/src/,$(PLL_MODEL)),$(PLL_MODEL))
+HANDOFF_PLL_MODEL := $(if $(filter 112g b0 compact,$(HANDOFF_ONE)),$(addprefix $(BUILD)/$(HANDOFF_ONE)/src/,$(PLL_MODEL)),$(PLL_MODEL))
 HANDOFF_FOLDER := $(BUILD)/$(if $(filter-out a,$(HANDOFF_ONE)),$(HANDOFF_ONE)/)
 handoff-one:
 	$(if $(filter a,$(HANDOFF_ONE)),$(MAKE) a-build,$(MAKE) $(HANDOFF_ONE)-views)

@@ -54,6 +54,11 @@ if {!$test_clock} {
 
 # reference clock
 create_clock -name ref_clk -period $ref_period [get_ports ref_clk]
+
+# the PLL's lock is asynchronous, and its view gives the pin no arc, so the pin is no start point for the
+# bound on its wire below; a clock of its own on the pin makes it one, and that bound is its only path
+create_clock -name pll_lock -period $core_period [get_pins u_pll/lock]
+
 set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
 set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
@@ -106,10 +111,11 @@ if {$mode eq "flow"} {
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# lock is asynchronous and only reaches its two-flop synchroniser in the ref_clk domain;
-# the bound keeps the wire short and the hold check has no meaning
-set_max_delay $core_period -ignore_clock_latency -from [get_pins u_pll/lock]
-set_false_path -hold -from [get_pins u_pll/lock]
+# lock is asynchronous and only reaches its two-flop synchroniser in the ref_clk domain, so its wire from the
+# PLL is bounded to a core period instead of timed to a clock
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pll_lock]
+# the hold check has no meaning for an asynchronous signal at its synchroniser
+set_false_path -hold -from [get_clocks pll_lock]
 
 # PLL settings handshake and stable flag
 # the core side freezes the settings word before its toggle crosses and the ref side

@@ -23,7 +23,7 @@ model = ["models/fakeregfile_32x46.v"]
 name = "quadrant_pll"
 lef = "views/quadrant_pll.lef"
 lib = { slow = "views/quadrant_pll_ss.lib", typical = "views/quadrant_pll_tt.lib", fast = "views/quadrant_pll_ff.lib" }
-model = ["models/quadrant_pll_model.sv"]
+model = ["build/compact/src/models/quadrant_pll_model.sv"]
 
 [[mode]]
 name = "func"

@@ -23,7 +23,7 @@ model = ["models/fakeregfile_32x46.v"]
 name = "quadrant_pll"
 lef = "views/quadrant_pll.lef"
 lib = { slow = "views/quadrant_pll_ss.lib", typical = "views/quadrant_pll_tt.lib", fast = "views/quadrant_pll_ff.lib" }
-model = ["models/quadrant_pll_model.sv"]
+model = ["build/compact/src/models/quadrant_pll_model.sv"]
 
 [[macro]]
 name = "input_scheduler"
@@ -31,6 +31,13 @@ lef = "build/compact/input_scheduler/views/input_scheduler.lef"
 gds = "build/compact/input_scheduler/final.gds"
 lib = { slow = "build/compact/input_scheduler/views/input_scheduler_ss.lib", typical = "build/compact/input_scheduler/views/input_scheduler_tt.lib", fast = "build/compact/input_scheduler/views/input_scheduler_ff.lib" }
 report = "build/signoff/input_scheduler_compact/report.json"
+
+# the constraints put a clock of its own on the PLL's lock pin, only to start the bound on its wire
+[[timing.clock]]
+name = "pll_lock"
+modes = ["func", "shift", "capture"]
+period_ns = 1.205
+uncertainty_ns = [0.008, 0.036]
 
 [[mode]]
 name = "func"
@@ -55,7 +62,7 @@ scheme = "reset"
 from = ["rst_n"]
 # with scan_en free in shift, the crossing check follows the functional paths there too
 modes = ["func", "shift", "capture"]
-reason = "asynchronous assertion, released through one synchroniser per clock; test mode bypasses neither synchroniser"
+reason = "asynchronous assertion, released through one synchroniser per clock, except at the PLL control register, which takes the assertion too through a further synchroniser on ref_clk and so changes only on a ref_clk edge; test mode bypasses no synchroniser"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,21 +1,24 @@
 # Revision B0: the design of release 1.2.1 (ECO 1's function) built in full from synthesis to GDS at 830 MHz, in
 # its own build folder, with the released outline, pins, memories, PLL, grid and layers and no ECO stage. Its
-# sources are the released RTL, reference model and testbench with ECO 1's patches, applied to a copy; its
-# constraints are the released ones with scan_en timed in shift mode.
+# sources are the released RTL, reference model, testbench and PLL model with ECO 1's patches and those of the
+# PLL control path, applied to a copy; its constraints are the released ones with scan_en timed in shift mode
+# and a bound on the PLL's lock wire.
 B0 := $(BUILD)/b0
 REVISION :=
 B0_DIR := b0
-B0_SOURCES := $(shell find rtl model tb -type f | sort)
+B0_SOURCES := $(shell find rtl model tb models -type f | sort)
+PLL_CONTROL_PATCHES := $(wildcard eco/pll_control/rtl.patch eco/pll_control/models.patch eco/pll_control/tb.patch)
+B0_PATCHES := $(ECO_PATCHES) $(PLL_CONTROL_PATCHES)
 
 $(B0)/src/stamp: $(B0)/stamps/src.sha
 	rm -rf $(B0)/src
 	mkdir -p $(B0)/src
-	cp -r rtl model tb $(B0)/src/
-	for patch in $(ECO_PATCHES); do patch -d $(B0)/src -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	cp -r rtl model tb models $(B0)/src/
+	for patch in $(B0_PATCHES); do patch -d $(B0)/src -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
 	touch $@
 
 $(B0)/stamps/src.sha: FORCE
-	@tclsh flow/common/stamp.tcl $@ $(B0_SOURCES) $(ECO_PATCHES)
+	@tclsh flow/common/stamp.tcl $@ $(B0_SOURCES) $(B0_PATCHES)
 
 # both levels run through the released stages in B0's folder, with its constraints and sources and the
 # settings that the partition and top makefiles give the revision
@@ -67,7 +70,7 @@ b0-signoff:
 	check power-sources $(B0_MAKE) top-power-check; \
 	check signoff-input_scheduler_b0 signoff run signoff/input_scheduler_b0.toml $(B0_SIGNOFF_ARGS) $(SIGNOFF_J); \
 	check signoff-pigfish_arb_b0 signoff run signoff/pigfish_arb_b0.toml $(B0_SIGNOFF_ARGS) $(SIGNOFF_J); \
-	check four-state bash tests/four_state/run.sh --design $(B0_DIR)/pigfish_arb.json --out $(B0)/four_state; \
+	check four-state bash tests/four_state/run.sh --design $(B0_DIR)/pigfish_arb.json --models $(B0)/src/models --out $(B0)/four_state; \
 	check random-starts bash tests/random_starts/run.sh --partition-design $(B0_DIR)/input_scheduler.json \
 	  --top-design $(B0_DIR)/pigfish_arb.json --out $(B0)/random_starts $(B0)/pigfish_arb; \
 	check scan-shift-input_scheduler bash tests/scan_shift/run.sh --out $(B0) $(B0)/input_scheduler/final.def input_scheduler; \

@@ -8,6 +8,23 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$::env(CTS_ARGS)
 
+# the PLL lock's clock only starts the bound on its wire to the synchroniser and has no register to balance,
+# so the buffers that the tree builder put on that wire are taken out
+if {[llength [get_clocks -quiet pll_lock]]} {
+  set lock_term [[[ord::get_db_block] findInst u_pll] findITerm lock]
+  while 1 {
+    set buffers {}
+    foreach iterm [[$lock_term getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers [$inst getName]
+      }
+    }
+    if {![llength $buffers]} break
+    remove_buffers [get_cells $buffers]
+  }
+}
+
 # port budgets now count from the tree's mean arrival
 estimate_parasitics -placement
 set ::env(CLOCK_TREE_BUILT) 1

@@ -34,6 +34,7 @@ set classes [list \
   "bus outputs" [list -to [ports_of {bus_out*}]] \
   "spine inputs" [list -from [ports_of {rst_n slot_start weight_output* match_valid* match_output*}]] \
   "spine outputs" [list -to [ports_of {weight_value* pll_settings*}]] \
+  "PLL lock" [list -from [get_pins -quiet u_pll/lock]] \
   "internal" [list -from $registers -to $registers]]
 puts $channel [format "%-16s %7s %7s" class setup hold]
 foreach {name options} $classes {

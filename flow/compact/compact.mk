@@ -1,7 +1,7 @@
 # The compact derivative (release 1.5): revision B0's design, function, clocks, modes, ports, memories, PLL and
 # timing targets, laid out again in a smaller outline sized from B0's routed area and the top's bump lattice
-# (partition die 98.064 x 74.25 um, top about 266.1 x 325.0 um). Its sources are B0's, the released RTL, model
-# and testbench with ECO 1's patches applied to a copy in its own build folder; its constraints are B0's files.
+# (partition die 98.064 x 74.25 um, top about 266.1 x 325.0 um). Its sources are B0's, patched alike in a copy
+# in its own build folder; its constraints are B0's files.
 COMPACT := $(BUILD)/compact
 COMPACT_DIR := compact
 COMPACT_SOURCES := $(B0_SOURCES)
@@ -9,12 +9,12 @@ COMPACT_SOURCES := $(B0_SOURCES)
 $(COMPACT)/src/stamp: $(COMPACT)/stamps/src.sha
 	rm -rf $(COMPACT)/src
 	mkdir -p $(COMPACT)/src
-	cp -r rtl model tb $(COMPACT)/src/
-	for patch in $(ECO_PATCHES); do patch -d $(COMPACT)/src -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	cp -r rtl model tb models $(COMPACT)/src/
+	for patch in $(B0_PATCHES); do patch -d $(COMPACT)/src -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
 	touch $@
 
 $(COMPACT)/stamps/src.sha: FORCE
-	@tclsh flow/common/stamp.tcl $@ $(COMPACT_SOURCES) $(ECO_PATCHES)
+	@tclsh flow/common/stamp.tcl $@ $(COMPACT_SOURCES) $(B0_PATCHES)
 
 # both levels run through the released stages in the derivative's folder, with B0's constraints and sources and
 # the settings that the partition and top makefiles give the derivative (outline, placement density, repair)
@@ -72,7 +72,7 @@ compact-signoff:
 	  $(COMPACT)/input_scheduler; \
 	check signoff-input_scheduler_compact signoff run signoff/input_scheduler_compact.toml $(COMPACT_SIGNOFF_ARGS) $(SIGNOFF_J); \
 	check signoff-pigfish_arb_compact signoff run signoff/pigfish_arb_compact.toml $(COMPACT_SIGNOFF_ARGS) $(SIGNOFF_J); \
-	check four-state bash tests/four_state/run.sh --design $(COMPACT_DIR)/pigfish_arb.json --out $(COMPACT)/four_state; \
+	check four-state bash tests/four_state/run.sh --design $(COMPACT_DIR)/pigfish_arb.json --models $(COMPACT)/src/models --out $(COMPACT)/four_state; \
 	check random-starts bash tests/random_starts/run.sh --partition-design $(COMPACT_DIR)/input_scheduler.json \
 	  --top-design $(COMPACT_DIR)/pigfish_arb.json --out $(COMPACT)/random_starts $(COMPACT)/pigfish_arb; \
 	check scan-shift-input_scheduler bash tests/scan_shift/run.sh --out $(COMPACT) $(COMPACT)/input_scheduler/final.def input_scheduler; \

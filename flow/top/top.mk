@@ -66,10 +66,15 @@ $(T)/%: export MATCHER_HEIGHT := 50
 $(T)/%: export STATION_DEPTH := 40
 $(T)/%: export MAX_FANOUT := 24
 
-# placement checks: the PLL's lock is an asynchronous black-box output, bounded by a maximum delay alone, so its
-# synchroniser input is no timed endpoint; rst_n is bounded the same way; scan_clk is no clock in the functional
-# mode, and core_clk_out carries the forwarded clock
+# placement checks: rst_n is bounded by a maximum delay alone; scan_clk is no clock in the functional mode, and
+# core_clk_out carries the forwarded clock. The released constraints bound the PLL's lock from a pin that the
+# timer takes as no start point, so there its synchroniser input is no timed endpoint; B0's constraints give the
+# pin a start point.
+ifeq ($(filter b0 compact,$(REVISION)),)
 $(T)/%: export CHECK_EXPECTED := {STA-(3441|1554).*u_pll/lock} {^rst_n} {^scan_clk} {^core_clk_out} {u_lock_sync[.]meta}
+else
+$(T)/%: export CHECK_EXPECTED := {^rst_n} {^scan_clk} {^core_clk_out}
+endif
 
 # clock tree
 $(T)/%: export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
