@@ -82,7 +82,7 @@ step early-top-112g signoff run signoff/pigfish_arb_112g.toml --early build/112g
 step b0-source make b0-src
 # the bench's PLL control tests on B0's sources, and on a copy without the fix, where each must fail
 step pll-control bash tests/pll_control/run.sh
-step pll-control-unfixed bash tests/pll_control/run.sh --before --out build/pll_control_unfixed
+step pll-control-unfixed bash tests/pll_control/run.sh --self-test --out build/pll_control_unfixed
 step place-partition-b0 make b0-partition-place
 step early-partition-b0 signoff run signoff/input_scheduler_b0.toml --early build/b0/input_scheduler/6_placed.def --out build/ci/early-input_scheduler_b0
 step synth-top-b0 make b0-top-synth

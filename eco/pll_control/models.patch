@@ -9,8 +9,8 @@
 +  logic [11:0] ctrl_before;
 +  bit          change_checked;
 +
-+  localparam realtime CTRL_SETUP = 100ps;
-+  localparam realtime CTRL_HOLD = 40ps;
++  localparam real CTRL_SETUP_NS = 0.100;
++  localparam real CTRL_HOLD_NS = 0.040;
  
    initial begin
      running = 1'b0;
@@ -34,20 +34,20 @@
 +  // settling from unknown before the first lock is not checked.
 +  always @(ctrl) begin
 +    change_checked = running || !$isunknown(ctrl_before);
-+    if (change_checked && $realtime > rise_time && $realtime - rise_time < CTRL_HOLD) begin
++    if (change_checked && $realtime > rise_time && $realtime - rise_time < CTRL_HOLD_NS * 1ns) begin
 +      ctrl_window_errors++;
 +      $error("ctrl changed from %h to %h %0.3f ns after a ref_clk rising edge, inside the %0.3f ns hold window",
-+             ctrl_before, ctrl, ($realtime - rise_time) / 1ns, CTRL_HOLD / 1ns);
++             ctrl_before, ctrl, ($realtime - rise_time) / 1ns, CTRL_HOLD_NS);
 +    end
 +    change_time = $realtime;
 +    ctrl_before = ctrl;
 +  end
 +
 +  always @(posedge ref_clk) begin
-+    if (change_checked && $realtime - change_time < CTRL_SETUP) begin
++    if (change_checked && $realtime - change_time < CTRL_SETUP_NS * 1ns) begin
 +      ctrl_window_errors++;
 +      $error("ctrl changed to %h %0.3f ns before a ref_clk rising edge, inside the %0.3f ns setup window",
-+             ctrl, ($realtime - change_time) / 1ns, CTRL_SETUP / 1ns);
++             ctrl, ($realtime - change_time) / 1ns, CTRL_SETUP_NS);
 +    end
 +    rise_time = $realtime;
 +  end

@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: tests/pll_control/run.sh [--before] [--design JSON] [--out DIR]
+# usage: tests/pll_control/run.sh [--self-test] [--design JSON] [--out DIR]
 set -u
 cd "$(dirname "$0")/../.."
 design=b0/pigfish_arb.json
@@ -7,12 +7,12 @@ out=build/pll_control
 mode=fixed
 tests="settings_order rst_n_phase"
 usage() {
-  echo "usage: $0 [--before] [--design JSON] [--out DIR]"
+  echo "usage: $0 [--self-test] [--design JSON] [--out DIR]"
   exit 2
 }
 while [ $# -gt 0 ]; do
   case $1 in
-    --before) mode=before ;;
+    --self-test) mode=before ;;
     --design) [ $# -ge 2 ] || usage; design=$2; shift ;;
     --out) [ $# -ge 2 ] || usage; out=$2; shift ;;
     *) usage ;;
