@@ -11,7 +11,9 @@ as were the clock balance of ECO 1 (release 1.2.1, case G-3), the 112G
 grade (release 1.3, cases G-1 and G-2), the releases as landed before
 revision B0 (release 1.4, cases H-1 and H-2), the judgement of a surviving
 mutant of B0 (case I-1), the plan of the compact derivative (release 1.5,
-cases C-1 to C-4) and the hand-off documentation (case J-1).
+cases C-1 to C-4), the hand-off documentation (case J-1) and the PLL control
+path of revision B0 and the compact derivative (release 1.6, cases K-1 to
+K-3).
 ECO 1 was then built with the limit kept as the headroom limit - use and written
 one cycle after its decode (the specification, section ECO 1), which the rows
 take into account.
@@ -68,7 +70,9 @@ Testbench runs are named by their plusargs. Every testbench run compares each
        transfer register held (default, zero or unknown).
      - high
      - Both sides of the handshake, the control register and the reset
-       controller are reset by ``rst_n`` alone, with asynchronous assertion.
+       controller are reset by ``rst_n`` alone, with asynchronous assertion
+       (the control register from a synchroniser on ``ref_clk`` in release
+       1.6, case K-2).
        The scheduling reset resets only the scheduling logic.
      - ``+test=settings`` (settings written once and twice, each followed by
        a loss of lock that must not repeat the transfer). The four-state
@@ -425,6 +429,46 @@ Testbench runs are named by their plusargs. Every testbench run compares each
        release's detail moves to the release notes, the survivor analyses
        are given once, and CI's timings move to the tests' notes.
      - None beyond the text.
+   * - K-1
+     - A settings word 0x085 accepted in cycle t while running at 2/1
+       (312.5 MHz): the core side raised the toggle at the freeze, the end of
+       t + 3, and the reference side loaded the control register 14.1 ns
+       later, 1.3 ns into cycle t + 8, so the PLL model ended t + 8 after
+       2,240 ps instead of 3,200 ps while grants still left. Five core cycles
+       outlast the toggle's two-to-three ``ref_clk`` cycles at every setting
+       below 390.6 MHz.
+     - high
+     - The core side raises the toggle five core cycles after the freeze, at
+       the edge at which the scheduling reset reaches the last scheduling
+       flop, and holds the transfer busy from the freeze.
+     - ``+test=settings +then=settings_order``, which fails on the RTL
+       before the fix and passes after it (``tests/pll_control/run.sh``,
+       run R11).
+   * - K-2
+     - ``rst_n`` reset the PLL control register asynchronously, so at a
+       setting other than 85/16 eight of the 12 pins changed at the instant
+       ``rst_n`` fell. A fall within the 140 ps setup and hold window of a
+       ``ref_clk`` edge (about 2% of resets at random) can give the PLL a mix
+       of two words, among them M = 0. No constraint timed that path.
+     - high
+     - The control register returns to 85/16 on a ``ref_clk`` edge, from a
+       two-flop synchroniser of the reset, and its path to the pins is timed
+       like the load.
+     - ``+test=rst_n +then=rst_n_phase`` with a check in the PLL model that
+       the pins change outside the window, which fails before the fix and
+       passes after it (run R11).
+   * - K-3
+     - The top's bound on the wire from ``u_pll/lock`` started at a pin to
+       which the PLL's view gives no arc, so it bound no path, and the
+       placement check was told to expect the constraint warning and the
+       unconstrained synchroniser input.
+     - medium
+     - A clock of its own on the pin (``pll_lock``) makes it a start point,
+       so the bound holds in every mode, and the two expected entries are
+       removed from the placement check of revision B0 and the derivative.
+     - The placement check of B0's top fails on the released constraint line
+       and passes on the new one; the lock wire's slack per mode is in the
+       flow's mode timing reports (run R11).
 
 Points recomputed and found to hold in the review:
 

@@ -11,12 +11,13 @@ specification.
 
 Figures come from the layouts of revision A signed off in runs S5 (partition)
 and T12 (top) and from those sign-off runs unless another run is named; the
-design of record from release 1.4 is revision B0 (section Revision B0). The release runs R2
+design of record is revision B0 (section Revision B0), from release 1.6 with
+the corrected PLL control path. The release runs R2
 of release 1.0 and R4 of release 1.1 rebuilt both layouts unchanged from a
 clean checkout. Revision A is not signed off: its sign-off is open on the
 partition's mutant score alone (release notes, section Release 1.1). Revision
-B0, the design of record from release 1.4, is signed off at both levels
-(release notes, section Release 1.4).
+B0, the design of record, is signed off at both levels (release notes,
+sections Release 1.6 and Release 1.4).
 
 Clocks
 ------
@@ -50,7 +51,10 @@ The block generates ``core_clk`` (1.205 ns, 830.078 MHz after reset) in
 ``u_pll`` from ``ref_clk`` with N = 85 and M = 16. No clock other than
 ``ref_clk`` and ``scan_clk`` enters the block. ``req_flush`` is high during
 every relock, so no request or grant is transferred while ``core_clk_out``
-changes frequency after a settings word.
+changes frequency after a settings word or ``rst_n``. Releases before 1.6 can
+change it in the last cycle before ``req_flush`` rises at settings below
+390.6 MHz, and at the instant ``rst_n`` falls (release notes, section Release
+1.6).
 
 Core clock at core_clk_out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -497,6 +497,10 @@ therefore costs one timeout and one relock at 85/16.
 In ``capture`` a settings word asserts no scheduling reset, and whether it
 reaches the control register is free.
 
+Releases 1.0 to 1.5 can change the control pins, and the clock, inside cycle
+t + 8 at settings below 390.6 MHz, and at the instant ``rst_n`` falls (release
+notes, section Release 1.6).
+
 In the 112G grade a settings word is accepted when M is at least 1, N is at
 least 2M and 16N is at most 90M, so 90/16 (878.906 MHz from the 156.25 MHz
 reference) is accepted and 91/16 is discarded like any other word outside the
@@ -511,10 +515,11 @@ Resets
 ``req_flush`` rises and ``req_ready`` falls at the fourth rising edge of
 ``core_clk`` after ``rst_n`` falls, provided the clock runs. In ``capture`` the
 edges counted here and at power-up are those of ``scan_clk`` at
-``core_clk_out``. The control
-register returns to 85/16 at once. When the PLL ran at another setting, the
-clock can therefore change before ``req_flush`` rises, and a grant in those
-cycles is not guaranteed. After ``rst_n`` rises, the block waits for the PLL
+``core_clk_out``. The control register returns to 85/16 at the third or
+fourth rising edge of ``ref_clk`` after ``rst_n`` falls. That is more than
+12.8 ns after the fall, later than the fourth core edge at every accepted
+setting, so the clock changes only after ``req_flush`` has risen. After
+``rst_n`` rises, the block waits for the PLL
 as after a settings change and starts with cycle 0 of slot 0. At power-up
 ``req_ready``, ``req_flush`` and ``grant_valid`` are defined from the fifth
 rising edge of ``core_clk_out`` with ``rst_n`` low, also when ``rst_n`` has

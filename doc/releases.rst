@@ -5,9 +5,114 @@ These notes give each release of pigfish-arb, newest first: what it changed and 
 that made its figures, the verdicts of the sign-off command, its targets, and what stayed open. Each run named
 here is a row of the run table in ``runs/``, most with a record of their own, and each item still open is a
 row of ``signoff/pending``.
-Revision B0 (release 1.4) is the design of record. The partition's surviving mutants are the same few kinds
+Revision B0 is the design of record, from release 1.6 with the corrected PLL control path. The partition's surviving mutants are the same few kinds
 in revision A, the 112G grade, revision B0 and the compact derivative, and they are judged once, in section
 Surviving partition mutants.
+
+Release 1.6: the PLL control path
+---------------------------------
+
+Release 1.6 mends the PLL control path of revision B0 and of the compact derivative, which is built from
+B0's sources (specification, section Revision B0). Both are laid out again in full by the flow and signed
+off at both levels. Function, ports, clocks, outlines and timing targets are those of releases 1.4 and 1.5.
+
+- The core side raises the settings toggle five core cycles after it freezes the settings word, at the edge
+  at which the scheduling reset reaches the last scheduling flop. With the toggle raised at the freeze, the
+  reference side could load the control register inside cycle t + 8 of a word accepted in cycle t at every
+  setting below 390.6 MHz, and the PLL clock could change under the grants of that cycle.
+- The PLL control register returns to 85/16 at the third or fourth ``ref_clk`` edge after ``rst_n`` falls,
+  from a two-flop synchroniser of the reset, so its pins change only on a ``ref_clk`` edge and after
+  ``req_flush`` has risen. With the asynchronous reset, a fall of ``rst_n`` within the PLL's 140 ps setup and
+  hold window could give the PLL a mix of two words.
+- The top's constraints bound the wire from ``u_pll/lock`` to its synchroniser in every mode, from a clock
+  of its own on the pin (``pll_lock``), and the top's placement check no longer expects the lock pin's
+  warning or an unconstrained synchroniser input. The released bound started at a pin to which the PLL's
+  view gives no arc, so it applied to no path.
+
+The fixes are patches in ``eco/pll_control`` to the RTL, the testbench and the PLL model, applied with
+ECO 1's to the copies of B0's and the derivative's sources, and the bench has two runs that fail without
+them (``settings_order`` and ``rst_n_phase``, review rows K-1 to K-3). Releases 1.0 to 1.5 carry all three
+faults: revision A (1.0, 1.1), ECO 1 (1.2, 1.2.1), the 112G grade (1.3), revision B0 (1.4) and the compact
+derivative (1.5). Their sources and constraints stay as released.
+
+Release 1.6 is the design of commit 85ce6ea, which run R11 built from a clean checkout with ``make
+b0-signoff`` and ``make compact-signoff`` side by side, the sign-off command recording its figures, then
+signed off with the release bars. The figures below are those of run R11. The partitions' layouts come out
+byte for byte as in run R9 (releases 1.4 and 1.5), and their figures are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``signoff run`` (run R11, figures recorded)
+     - ``signoff run --release`` (run R11)
+   * - ``input_scheduler_b0``
+     - **SIGNOFF PASS**, 28 checks passed
+     - **SIGNOFF PASS**, 29 checks passed
+   * - ``pigfish_arb_b0``
+     - **SIGNOFF PASS**, 29 checks passed
+     - **SIGNOFF PASS**, 30 checks passed
+   * - ``input_scheduler_compact``
+     - **SIGNOFF PASS**, 28 checks passed
+     - **SIGNOFF PASS**, 29 checks passed
+   * - ``pigfish_arb_compact``
+     - **SIGNOFF PASS**, 29 checks passed
+     - **SIGNOFF PASS**, 30 checks passed
+
+.. list-table:: The tops of release 1.6 against their targets (run R11)
+   :header-rows: 1
+
+   * - Target
+     - Revision B0
+     - Compact derivative
+   * - 1.205 ns at SS, 5% OCV, 36 ps setup uncertainty, every mode
+     - +70.6 ps (``scan_in[2]``)
+     - +54.4 ps (``req_data[242]``)
+   * - hold at FF, 8 ps uncertainty, every mode
+     - +20.3 ps (north bus station)
+     - +22.6 ps (north bus station)
+   * - PLL lock wire, one core period in every mode; control pins against the PLL's view
+     - +1,179.5 ps; pins setup +5,992 ps, hold +26.6 ps at FF
+     - +1,179.0 ps; pins setup +6,004 ps, hold +24.9 ps at FF
+   * - ``scan_en`` in ``shift``, flat, to 19,746 select pins and 192 clock-gate test inputs
+     - setup over 6.4 ns; hold 21.7 ps and 93.9 ps at FF
+     - setup over 6.3 ns; hold 24.9 ps and 85.2 ps at FF
+   * - flat timing in every mode at SS and FF; every partition pin within its budget
+     - setup +44.4 ps, hold +10.4 ps; narrowest pin 518.3 of 540 ps, ``scan_en`` 3,226.5 of 3,400 ps
+     - setup +44.6 ps, hold +8.6 ps; narrowest pin 676.4 of 700 ps, ``scan_en`` 3,260.8 of 3,400 ps
+   * - die area at most 94,000 and 87,000 um2
+     - 273.94 x 342.36 um, 93,787 um2
+     - 266.17 x 325.08 um, 86,525 um2
+   * - clock skew at most 30 ps; partitions within 30 ps of the spine
+     - 21.1 ps; partitions at worst +10.4 ps at SS and -12.4 ps at FF
+     - 26.1 ps; partitions at worst +12.0 ps at SS and -8.4 ps at FF
+   * - static IR drop at most 1.6%
+     - VDD 1.29%, VSS 1.44%, ``VDD_PLL`` 0.61%
+     - VDD 1.32%, VSS 1.40%, ``VDD_PLL`` 0.61%
+   * - SLVT at most 35% of cells
+     - 2.9% (block 2.6%)
+     - 1.9% (block 3.1%)
+   * - 36 scan chains, the longest within 10% of the mean
+     - 572 flops, 4.3% over the mean
+     - 572 flops, 4.3% over the mean
+   * - timing views within 2 ps at SS, TT and FF
+     - 1.18, 0.82 and 0.67 ps
+     - 1.11, 0.68 and 0.62 ps
+   * - power at TT on the bench's workload
+     - 266.3 mW
+     - 266.2 mW
+   * - four-state power-up, 72 random starts, scan shift and capture (3,971 bits), PLL keep-out, 19 own
+       targets, PLL control tests and their self-test
+     - pass
+     - pass; the derivative's own first-route overflow check fails as before (row ``compact_routability``)
+
+Open for release 1.6: the compact partition's first-route overflow (row ``compact_routability``), unchanged,
+since its layout is that of release 1.5. Nothing else of the sign-off command or the own checks.
+
+The weaknesses stay listed, with this run's figures: the narrowest partition pins in flat timing use
+518.3 of 540 ps in B0 (``u_sched_0/weight_output[2]``) and 676.4 of 700 ps in the derivative
+(``u_sched_1/req_data[10]``), and the grid-stage drop leaves out the spine's cells, about 7.4 mW of the
+derivative's 266.2 mW.
 
 Release 1.5: the compact derivative
 -----------------------------------
@@ -138,8 +243,8 @@ through a chain of ``INVx1`` cells that the top's repair leaves alone because th
 spare (run C2). The grid-stage drop leaves the spine's unplaced cells out, about 7.6 mW of the top's
 266.4 mW (the top's power less eight partitions at 31.97 mW and the PLL's 3 mW, run C2).
 
-Release 1.4: revision B0, the design of record
-----------------------------------------------
+Release 1.4: revision B0
+-------------------------
 
 Revision B0 is the design of release 1.2.1 (ECO 1's buffer limit per port) built in full from RTL to GDS by
 the flow, with no hand edit and no functional ECO stage, in the released outline with the released pins,

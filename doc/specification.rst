@@ -188,7 +188,8 @@ The PLL output is the root of the core clock tree. A clock mux after
 in ``func`` and ``scan_clk`` in ``shift``. ``ref_clk`` is asynchronous to
 ``core_clk``. The PLL control register is clocked by ``ref_clk`` and drives the
 12 control pins of ``u_pll``, which are timed against the PLL's timing view
-(100 ps setup and 40 ps hold to ``ref_clk``). Clock gates are forced open by
+(100 ps setup and 40 ps hold to ``ref_clk``). The register changes only on a
+``ref_clk`` edge, also when ``rst_n`` asserts (section Resets). Clock gates are forced open by
 ``scan_en`` and while the scheduling reset is asserted.
 
 Each level's tree keeps its registers' arrivals within 30 ps of each other at
@@ -212,9 +213,9 @@ with the spine's, and flat timing holds every partition's mean arrival within
      - Method
    * - Settings word (12 bits)
      - core to ref
-     - Frozen in the transfer register before its toggle is raised. The toggle
-       crosses through a two-flop synchroniser, and the word is sampled after
-       it.
+     - Frozen in the transfer register five core cycles before its toggle is
+       raised. The toggle crosses through a two-flop synchroniser, and the
+       word is sampled after it.
    * - Acknowledge toggle
      - ref to core
      - Two-flop synchroniser.
@@ -227,6 +228,8 @@ with the spine's, and flat timing holds every partition's mean arrival within
    * - ``rst_n``
      - port to each domain
      - Asynchronous assertion, release through one synchroniser per clock.
+       The PLL control register takes the assertion too through a further
+       two-flop synchroniser on ``ref_clk``.
 
 PLL settings
 ------------
@@ -382,8 +385,14 @@ A settings change runs in this order:
    register and asserts the scheduling reset. The transfer register stays
    frozen until the scheduling reset ends.
 3. Once the scheduling reset has reached every scheduling flop, the core side
-   raises the toggle. The control pins therefore never change while a request,
-   match or grant is running.
+   raises the toggle. It waits five core cycles after the freeze, which is the
+   depth of the reset path from the transfer flag through the reset
+   controller's output flop and the three reset stages. The control pins
+   therefore never change while a request, match or grant is running, at
+   every accepted setting. At 312.5 MHz the five cycles last 16 ns, longer
+   than the two ``ref_clk`` cycles that the toggle's synchroniser can take, so
+   an earlier toggle could change the clock inside the last cycle before the
+   reset.
 4. The reference side loads the control register from the transfer register.
 5. The reference side ignores ``lock`` for 32 ``ref_clk`` cycles, because lock
    falls only some time after a control change, and then waits until lock has
@@ -429,9 +438,13 @@ which resets the whole block. The bus stations have no reset and pass data in
 every cycle, also during either reset. In ``shift`` mode (``test_mode`` 1) the
 scheduling reset follows ``rst_n`` only and ``lock`` is ignored.
 
-``rst_n`` asserts the synchronisers, the reset controller, the settings
-handshake and the control register asynchronously, so they are known before the
-PLL runs. The scheduling reset leaves the reset controller's output flop and
+``rst_n`` asserts the synchronisers, the reset controller and the settings
+handshake asynchronously, so they are known before the PLL runs. The PLL
+control register takes the assertion from a two-flop synchroniser on
+``ref_clk`` and returns to 85/16 at the third or fourth ``ref_clk`` edge after
+``rst_n`` falls, so its pins change only on a ``ref_clk`` edge, with the PLL's
+setup and hold met, also when ``rst_n`` falls at a random time. ``ref_clk``
+runs from power-up, so the register holds 85/16 before the PLL first locks. The scheduling reset leaves the reset controller's output flop and
 passes three register stages: stage 1 in the spine (one flop per partition and
 per group of spine units, driving the partition pin ``rst_n``), stage 2 (the
 partition's input flop or the spine unit's flop) and stage 3 (replicated
@@ -510,7 +523,10 @@ partition has no timing exception in any mode. The top's exceptions hold in
    * - From ``u_pll/lock``: maximum delay of one core period, no hold check
      - all
      - ``lock`` is asynchronous and reaches only its two-flop synchroniser in
-       the ``ref_clk`` domain, which runs in every mode.
+       the ``ref_clk`` domain, which runs in every mode. The PLL's view gives
+       ``lock`` no arc, so in revision A and the grade the pin is no start
+       point and the bound applies to no path. Revision B0 gives the pin a
+       start point (section Revision B0).
    * - Between the core clock (``core_clk``, or ``scan_clk`` in ``shift`` and
        ``capture``) and ``ref_clk``: maximum delay of one core period, no
        hold check
@@ -552,8 +568,8 @@ the chains:
      - Scheduling reset output flop, its length counter and the synchroniser
        of the stable flag
    * - Core side of the settings handshake
-     - Transfer register, transfer-under-way flag, request toggle and the
-       synchroniser of the acknowledge toggle
+     - Transfer register, the wait flag and counter before the toggle,
+       request toggle and the synchroniser of the acknowledge toggle
    * - ``ref_clk`` domain
      - Every flop: PLL control register, the reference side of the handshake
        with its synchroniser, the ``lock`` synchroniser, the wait and lock
@@ -1513,9 +1529,10 @@ function into a layout that the flow builds in full from RTL, with no hand
 edit and no functional ECO stage, so that later changes start from a database
 that ``make`` rebuilds. From release 1.4 it is the design of record.
 
-- Function: that of release 1.2.1 (section ECO 1: buffer limit per port). Its
-  sources are the released RTL, reference model and testbench with ECO 1's
-  patches, applied to a copy as for ECO 1. The 112G grade's settings bound is
+- Function: that of release 1.2.1 (section ECO 1: buffer limit per port), with
+  the PLL control path of release 1.6 (below). Its sources are the released
+  RTL, reference model, testbench and PLL model with ECO 1's patches and those
+  of the PLL control path, applied to a copy as for ECO 1. The 112G grade's settings bound is
   not in B0: an 830 MHz part keeps 16N at most 85M, since it cannot be set
   above the clock that it is signed off at.
 - Layout: the released partition outline of 101.952 x 78.570 um (given to the
@@ -1584,10 +1601,35 @@ level.
    * - Paths
      - Modes
      - Reason
-   * - From ``rst_n``, from ``u_pll/lock``, and between the core clock and
-       ``ref_clk``
+   * - From ``rst_n``, and between the core clock and ``ref_clk``
      - all
      - as released (section Test modes and scan)
+   * - From ``u_pll/lock``: a clock of its own at the pin (``pll_lock``, one
+       core period), maximum delay of one core period without clock latency,
+       no hold check
+     - all
+     - ``lock`` is asynchronous and reaches only its two-flop synchroniser in
+       the ``ref_clk`` domain, which runs in every mode. The PLL's view gives
+       ``lock`` no arc, so the clock makes the pin a start point, and the bound
+       then holds the wire from the PLL to the synchroniser. The bound is the
+       clock's only path.
+
+From release 1.6 the PLL control path of revision B0 and of the compact
+derivative differs from revision A in three points, each a patch in
+``eco/pll_control`` applied to B0's sources:
+
+- The core side raises the settings toggle five core cycles after the freeze
+  (section PLL settings, step 3). Revision A raises it with the freeze, which
+  at settings below 390.6 MHz can change the control pins, and the clock, in
+  cycle t + 8 of a settings word accepted in cycle t.
+- The control register returns to 85/16 on a ``ref_clk`` edge from a
+  synchronised copy of the reset (section Resets). In revision A ``rst_n``
+  resets it asynchronously, so its pins change at the instant ``rst_n`` falls,
+  inside the PLL's setup and hold window for about 2% of resets at a setting
+  other than 85/16.
+- The top's constraints bound the wire from ``u_pll/lock`` to its
+  synchroniser in every mode (table above). Revision A's bound applies to no
+  path.
 
 The compact derivative
 ----------------------

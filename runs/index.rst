@@ -539,3 +539,23 @@ and the fix.
      - not run
      - as R9
      - R10: ECO 1's frozen check tried again
+   * - R11
+     - input_scheduler_b0, pigfish_arb_b0, input_scheduler_compact, pigfish_arb_compact
+     - the PLL control path mended (toggle after the reset, control register reset on a ``ref_clk`` edge, lock wire bounded by a clock of its own); both designs laid out again from a clean checkout of 85ce6ea, signed off with figures recorded, then ``make release``; partitions byte for byte as R9
+     - +70.6 (B0 top), +54.4 (compact top)
+     - 0
+     - +20.3 (B0 top), +22.6 (compact top)
+     - as R9 (partitions)
+     - 0
+     - 273.94 x 342.36 and 266.17 x 325.08
+     - R11: the PLL control path of revision B0 and the compact derivative
+   * - R12
+     - pigfish_arb_eco1
+     - the sign-off command's frozen check of ECO 1's top alone, version 1.6d, on revision A and ECO 1 rebuilt: still refused; revision A's DEFs byte for byte as released
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as R9
+     - R12: ECO 1's frozen check tried again

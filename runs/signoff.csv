@@ -117,36 +117,36 @@ pigfish_arb_b0,bench_cycles,12111
 pigfish_arb_b0,bench_grants_per_slot,16
 pigfish_arb_b0,bench_workload_end_ns,14985.1
 pigfish_arb_b0,bench_workload_start_ns,7279.5
-pigfish_arb_b0,cell_area_um2,1230.71
+pigfish_arb_b0,cell_area_um2,1237.52
 pigfish_arb_b0,core_area_um2,93122.3
 pigfish_arb_b0,die_area_um2,93786.8
 pigfish_arb_b0,excepted_endpoints,120
 pigfish_arb_b0,exceptions,13
-pigfish_arb_b0,hold_slack_ns,0.020457
+pigfish_arb_b0,hold_slack_ns,0.020265
 pigfish_arb_b0,max_delays_ns,1.205
 pigfish_arb_b0,period_ns,6.4
-pigfish_arb_b0,power_mw,266.465
-pigfish_arb_b0,setup_slack_ns,0.048973
-pigfish_arb_b0,synth_cells,4398
-pigfish_arb_b0,timed_endpoints,18407
-pigfish_arb_b0,wire_length_um,287961
+pigfish_arb_b0,power_mw,266.341
+pigfish_arb_b0,setup_slack_ns,0.070584
+pigfish_arb_b0,synth_cells,4434
+pigfish_arb_b0,timed_endpoints,18401
+pigfish_arb_b0,wire_length_um,288793
 pigfish_arb_compact,bench_cycles,12111
 pigfish_arb_compact,bench_grants_per_slot,16
 pigfish_arb_compact,bench_workload_end_ns,14985.1
 pigfish_arb_compact,bench_workload_start_ns,7279.5
-pigfish_arb_compact,cell_area_um2,1264.73
+pigfish_arb_compact,cell_area_um2,1263.68
 pigfish_arb_compact,core_area_um2,85887.9
 pigfish_arb_compact,die_area_um2,86525.2
 pigfish_arb_compact,excepted_endpoints,120
 pigfish_arb_compact,exceptions,13
-pigfish_arb_compact,hold_slack_ns,0.018712
+pigfish_arb_compact,hold_slack_ns,0.022566
 pigfish_arb_compact,max_delays_ns,1.205
 pigfish_arb_compact,period_ns,6.4
-pigfish_arb_compact,power_mw,266.369
-pigfish_arb_compact,setup_slack_ns,0.059382
-pigfish_arb_compact,synth_cells,4400
-pigfish_arb_compact,timed_endpoints,18407
-pigfish_arb_compact,wire_length_um,280551
+pigfish_arb_compact,power_mw,266.22
+pigfish_arb_compact,setup_slack_ns,0.054426
+pigfish_arb_compact,synth_cells,4445
+pigfish_arb_compact,timed_endpoints,18401
+pigfish_arb_compact,wire_length_um,276563
 pigfish_arb_eco1,bench_cycles,12111
 pigfish_arb_eco1,bench_grants_per_slot,16
 pigfish_arb_eco1,bench_workload_end_ns,14985.1
